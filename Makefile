@@ -15,4 +15,4 @@ signoff-early:
 # Full sign-off: the back end's own checks first, then every group of the
 # command, in every mode and corner.
 signoff:
-	signoff run $(SIGNOFF_CONFIG) -j 8
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)

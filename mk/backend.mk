@@ -64,7 +64,13 @@ backend-checks: $(BACKEND_DIR)/final.gds
 	$(BACKEND_PYTHON) $(BACKEND_ROOT)/scripts/scan_flush.py --netlist $(BACKEND_DIR)/final.v \
 	  --chains $(BACKEND_ROOT)/build/flow/reports/scan_chains.txt --work $(BACKEND_DIR)/scan_flush
 
-signoff: backend-checks
+signoff: backend-checks $(BACKEND_ROOT)/signoff/linen_cfe.sources.toml
+
+# POWER FEED POINTS
+# The parent die's connections sit on the final database's M9 straps, so the
+# list is written again whenever that database changes.
+$(BACKEND_ROOT)/signoff/linen_cfe.sources.toml: $(BACKEND_DIR)/final.odb $(BACKEND_ROOT)/scripts/power_sources.py
+	$(BACKEND_OPENROAD) -python -no_init $(BACKEND_ROOT)/scripts/power_sources.py $< $@
 
 backend-clean:
 	rm -rf $(BACKEND_DIR)/stamps $(BACKEND_DIR)/*.odb $(BACKEND_DIR)/final.*

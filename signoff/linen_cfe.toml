@@ -1,4 +1,4 @@
-include = "signoff/linen_cfe.limits.toml"
+include = ["signoff/linen_cfe.limits.toml", "signoff/linen_cfe.sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -44,6 +44,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches 16 chains after the first placement; the RTL ties scan_out low"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast", "axi_rresp[0]"]
+reason = "every read is a single beat, so rlast carries no information and only a simulation assertion reads it; rresp bit 0 only tells EXOKAY from OKAY and DECERR from SLVERR, which are handled alike"
 
 # CROSSINGS
 [[crossing]]
@@ -137,6 +143,7 @@ load_ff = 4.0
 
 # POWER
 # The workload run's steady window, between the FIGURE lines that it prints.
+# The feed points are generated into signoff/linen_cfe.sources.toml.
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
