@@ -51,6 +51,13 @@ what = "unread_input"
 names = ["axi_rlast", "axi_rresp[0]"]
 reason = "every read is a single beat, so rlast carries no information and only a simulation assertion reads it; rresp bit 0 only tells EXOKAY from OKAY and DECERR from SLVERR, which are handled alike"
 
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+         "axi_arlen", "axi_arsize", "axi_arburst", "axi_arcache", "axi_arprot"]
+reason = "every read is one aligned 32-byte beat (INCR, length 0, size 5, address bits 4 to 0 zero), normal non-cacheable non-bufferable, unprivileged non-secure data, as the interface fixes"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
