@@ -1,4 +1,4 @@
-.PHONY: sim sim-build xcheck model-test
+.PHONY: sim sim-build bench-latency xcheck model-test
 
 SIM_BUILD   := build/tb
 SIM_JSON     = python3 -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))'
@@ -24,10 +24,13 @@ $(SIM_BUILD)/kit_cells.v:
 	  'endmodule' > $@
 
 # BENCH
-# Built and run as sign-off does: one binary, one run per plusargs entry of
-# design.json with the first clock's period added last.
-$(SIM_BIN): $(SIM_BUILD)/kit_cells.v design.json $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 \
+# Run as sign-off does: one binary, one run per plusargs entry of design.json
+# with the first clock's period added last. The binary also carries the
+# bench's buffer-to-pin latency probe, which reads the command buffer's
+# dispatch port inside the design. Sign-off builds the bench without it,
+# because it also runs the bench on flattened netlists.
+$(SIM_BIN): $(SIM_BUILD)/kit_cells.v design.json mk/sim.mk $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 +define+CFE_LATENCY_PROBE \
 	  --Mdir $(SIM_BUILD)/obj -o linen_cfe_tb --top-module $(SIM_TOP) \
 	  $(SIM_BUILD)/kit_cells.v $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_BUILD)/verilator.log 2>&1 \
 	  || (tail -30 $(SIM_BUILD)/verilator.log; exit 1)
@@ -54,6 +57,18 @@ sim: $(SIM_BIN)
 	done < $(SIM_BUILD)/runs.txt; \
 	printf 'total %6.2f s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
 	exit $$failed
+
+# BUFFER TO PIN LATENCY
+# The peak run holds validated commands to the limit with no bank conflict and
+# no back-pressure, and the traps run does the same for trapped commands.
+LATENCY_RUNS := peak traps
+
+bench-latency: $(SIM_BIN)
+	@mkdir -p $(SIM_BUILD)/logs
+	@for run in $(LATENCY_RUNS); do \
+	  timeout 120 ./$(SIM_BIN) +test=$$run +period_ns=$(SIM_PERIOD) > $(SIM_BUILD)/logs/latency_$$run.log 2>&1; \
+	done
+	python3 scripts/check_latency.py $(foreach run,$(LATENCY_RUNS),$(SIM_BUILD)/logs/latency_$(run).log)
 
 # FOUR-STATE CHECK
 # Icarus cannot read the RTL's SystemVerilog, so yosys writes it out as plain

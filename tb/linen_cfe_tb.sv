@@ -535,6 +535,9 @@ module linen_cfe_tb;
     db_queue.delete();
     exp_doorbells_dropped = 0;
     exp_beats_dropped = 0;
+`ifdef CFE_LATENCY_PROBE
+    latency_reset();
+`endif
   endtask
 
   initial begin
@@ -599,6 +602,160 @@ module linen_cfe_tb;
     clear_core_model();
   end
 
+`ifdef CFE_LATENCY_PROBE
+  // BUFFER TO PIN LATENCY
+  // The buffer read is taken from the command buffer's dispatch port inside
+  // the design, so this section is built by make sim alone. Sign-off runs the
+  // bench on flattened netlists, where no such name exists. A read counts in
+  // the cycle in which the bank's data leaves the buffer (stage 0), and a
+  // command counts at the pins in the cycle of its transfer at cmd_ or
+  // trap_. Reads are keyed by guest and ring index, and a later read of the
+  // same key replaces an earlier one that was discarded.
+  localparam int LATENCY_LIMIT = 8;
+  localparam int CONFLICT_WINDOW = 8;     // cycles before a read in which a conflicting pair delays it
+  localparam int CMD_DRAIN_WINDOW = 32;   // output queue drain after a held cmd_ transfer
+  localparam int TRAP_DRAIN_WINDOW = 64;  // one trap a cycle from the 64-entry trap queue
+
+  longint latency_read [int];
+  logic   latency_near_conflict [int];
+  longint latency_conflict_cycle;
+  longint latency_write_cycle;
+  longint latency_cmd_hold_cycle;
+  longint latency_trap_hold_cycle;
+  logic   latency_write_open;
+  longint latency_cmd_max;
+  longint latency_trap_max;
+  longint latency_commands;
+  longint latency_traps;
+  longint latency_skip_conflict;
+  longint latency_skip_write;
+  longint latency_skip_pressure;
+  longint latency_lost;
+
+  initial begin
+    latency_conflict_cycle = -1000;
+    latency_write_cycle = -1000;
+    latency_cmd_hold_cycle = -1000;
+    latency_trap_hold_cycle = -1000;
+    latency_write_open = 1'b0;
+    latency_cmd_max = 0;
+    latency_trap_max = 0;
+    latency_commands = 0;
+    latency_traps = 0;
+    latency_skip_conflict = 0;
+    latency_skip_write = 0;
+    latency_skip_pressure = 0;
+    latency_lost = 0;
+  end
+
+  function automatic int latency_key(input logic [5:0] g, input logic [14:0] index);
+    return int'(g) * 32768 + int'(index);
+  endfunction
+
+  // Same stream bank at another row, or same domain bank at another row. A
+  // command that traps in decode reads no bank, but it is counted here as
+  // well, which only widens the exclusion.
+  function automatic logic pair_conflicts(input logic [127:0] older, input logic [127:0] younger);
+    return (older[18:16] == younger[18:16] && older[26:19] != younger[26:19])
+        || (older[33:32] == younger[33:32] && older[41:34] != younger[41:34]);
+  endfunction
+
+  // Own ownership writes, seen on the ring ports from request to response.
+  // The node runs one own request at a time, so any own response ends one.
+  always @(posedge rr_clk) begin
+    if (rr_out_valid && rr_out_ready && rr_out_data[87:84] == 4'ha && rr_out_data[81:80] == rr_node_id)
+      latency_write_open = 1'b0;
+    if (rr_in_valid && rr_in_ready && rr_in_data[87:84] == 4'h2 && rr_in_data[81:80] == rr_node_id
+        && rr_in_data[79:64] < 16'h0c00)
+      latency_write_open = 1'b1;
+  end
+
+  task automatic latency_note_read(input logic [5:0] g, input logic [14:0] index, input longint cycle);
+    int key = latency_key(g, index);
+    if (latency_read.exists(key))
+      latency_lost++;
+    latency_read[key] = cycle;
+    latency_near_conflict[key] = latency_conflict_cycle >= cycle - CONFLICT_WINDOW;
+  endtask
+
+  task automatic monitor_latency();
+    logic [5:0]  g;
+    logic [14:0] index;
+    longint      cycle;
+    if (latency_write_open)
+      latency_write_cycle = core_cycle;
+    if (cmd_valid[0] && !cmd_ready)
+      latency_cmd_hold_cycle = core_cycle;
+    if (trap_valid && !trap_ready)
+      latency_trap_hold_cycle = core_cycle;
+    if (!dut.u_cmdbuf.dispatch_valid)
+      return;
+    g = dut.u_cmdbuf.dispatch_guest;
+    index = dut.u_cmdbuf.dispatch_index;
+    cycle = core_cycle + 1;
+    if (dut.u_cmdbuf.dispatch_count == 2'd2 && pair_conflicts(command_at(g, index), command_at(g, index + 15'd1)))
+      latency_conflict_cycle = cycle;
+    latency_note_read(g, index, cycle);
+    if (dut.u_cmdbuf.dispatch_count == 2'd2)
+      latency_note_read(g, index + 15'd1, cycle);
+  endtask
+
+  // A validated command above the limit fails the run here. A trapped one is
+  // only counted into the figure, which scripts/check_latency.py judges.
+  task automatic latency_at_pins(input logic [5:0] g, input logic [14:0] index, input logic trapped,
+                                 input logic ambiguous);
+    int     key = latency_key(g, index);
+    longint read_cycle;
+    longint cycles;
+    if (ambiguous) begin
+      latency_skip_write++;
+      return;
+    end
+    if (!latency_read.exists(key))
+      fail($sformatf("guest %0d index %0d at the %s port without a read from its command buffer",
+                     g, index, trapped ? "trap" : "cmd"));
+    read_cycle = latency_read[key];
+    cycles = core_cycle - read_cycle;
+    if (latency_near_conflict[key])
+      latency_skip_conflict++;
+    else if (latency_write_cycle >= read_cycle - CONFLICT_WINDOW)
+      latency_skip_write++;
+    else if (latency_cmd_hold_cycle >= read_cycle - CMD_DRAIN_WINDOW
+             || (trapped && latency_trap_hold_cycle >= read_cycle - TRAP_DRAIN_WINDOW))
+      latency_skip_pressure++;
+    else if (trapped) begin
+      latency_traps++;
+      if (cycles > latency_trap_max)
+        latency_trap_max = cycles;
+    end else begin
+      if (cycles > LATENCY_LIMIT)
+        fail($sformatf("guest %0d index %0d reached cmd_ %0d cycles after its buffer read in cycle %0d, above %0d",
+                       g, index, cycles, read_cycle, LATENCY_LIMIT));
+      latency_commands++;
+      if (cycles > latency_cmd_max)
+        latency_cmd_max = cycles;
+    end
+    latency_read.delete(key);
+    latency_near_conflict.delete(key);
+  endtask
+
+  task automatic latency_reset();
+    latency_lost += latency_read.size();
+    latency_read.delete();
+    latency_near_conflict.delete();
+  endtask
+
+  task automatic latency_report();
+    latency_lost += latency_read.size();
+    note($sformatf("buffer to pin: %0d validated, at most %0d cycles to cmd_; %0d trapped, at most %0d cycles to trap_",
+                   latency_commands, latency_cmd_max, latency_traps, latency_trap_max));
+    note($sformatf("buffer to pin: left out %0d after a bank conflict, %0d near an ownership write, %0d after back-pressure; %0d reads discarded or lost to a reset",
+                   latency_skip_conflict, latency_skip_write, latency_skip_pressure, latency_lost));
+    $display("FIGURE buffer_to_pin_max_cycles %0d", latency_cmd_max > latency_trap_max ? latency_cmd_max : latency_trap_max);
+    $display("FIGURE buffer_to_pin_commands %0d", latency_commands + latency_traps);
+  endtask
+`endif
+
   // CORE DOMAIN MONITOR
   // All checks of the core side run here in a fixed order at each edge, on
   // the values that the design drove before the edge.
@@ -645,6 +802,9 @@ module linen_cfe_tb;
       monitor_r();
       monitor_cmd();
       monitor_trap();
+`ifdef CFE_LATENCY_PROBE
+      monitor_latency();
+`endif
     end else begin
       cmd_held = 1'b0;
       trap_held = 1'b0;
@@ -743,6 +903,9 @@ module linen_cfe_tb;
                      g, g_next[g], data, fixed_cause(data, fetch_response_at(g, g_next[g]))));
     if (model_entry_known(g_next[g]) && model_cause[g][g_next[g][5:0]] != CAUSE_NONE)
       fail($sformatf("guest %0d index %0d left, the model expects cause %0d", g, g_next[g], model_cause[g][g_next[g][5:0]]));
+`ifdef CFE_LATENCY_PROBE
+    latency_at_pins(g, g_next[g], 1'b0, 1'b0);
+`endif
     g_next[g]++;
     commands_left++;
     last_leave_cycle = core_cycle;
@@ -812,6 +975,11 @@ module linen_cfe_tb;
       if (!found)
         fail($sformatf("trap of guest %0d with cause %0d, but no pending command from index %0d to tail %0d can trap so",
                        g, cause, g_next[g], g_tail[g]));
+`ifdef CFE_LATENCY_PROBE
+      // A trap under an ownership write in flight may belong to an older
+      // command than the first that may trap, so it is left out.
+      latency_at_pins(g, index, 1'b1, may_leave(g, index));
+`endif
     end
     g_stopped[g] = 1'b1;
     g_trap_cause[g] = cause;
@@ -1377,6 +1545,9 @@ module linen_cfe_tb;
 
   task automatic finish_pass();
     $display("run %s: %0d commands left, %0d traps, %0d core cycles", test_name, commands_left, traps_seen, core_cycle);
+`ifdef CFE_LATENCY_PROBE
+    latency_report();
+`endif
     $display("BENCH PASS");
     $finish;
   endtask
