@@ -199,6 +199,12 @@ read. Retire loads the ``cmd_`` flops directly when the output queue is
 empty, so a command reaches the pins 6 cycles after its buffer read, against
 the 8 allowed.
 
+A trapped command takes two more registers: retire's command trap register
+(cycle 6) and the trap unit's record register (cycle 7), from which the trap
+port registers load directly when the trap queue is empty and the port is
+free (cycle 8). Only a trap that finds the queue in use waits in it, one
+cycle longer, so trapped commands meet the 8 cycles exactly.
+
 The 8-cycle bound is held in two parts:
 
 - Buffer read to verdict is fixed at 5 cycles by the pipeline structure.
@@ -207,6 +213,10 @@ The 8-cycle bound is held in two parts:
 - Verdict to pins is checked by two retire assertions (``latency_slot_0``
   and ``latency_slot_1``): at most 3 cycles once ``cmd_ready`` has been high
   for 32 cycles, so that a queue filled while it was low has drained.
+- The whole bound is measured by the bench for every command, validated or
+  trapped, that meets no bank conflict, ownership write or port
+  back-pressure. ``make bench-latency`` runs the peak and traps runs and
+  fails above 8 cycles (scripts/check_latency.py).
 
 The pointers bench run also measures the beat-to-pins latency of a lone
 command and fails above 14 cycles. ``make sim`` at commit 94904bf printed

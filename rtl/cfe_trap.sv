@@ -176,15 +176,20 @@ module cfe_trap (
   logic       queue_empty;
   logic       push;
   logic       pop;
+  logic       bypass;
   logic       out_load;
 
-  assign push = record_valid;
+  // A record that finds the queue empty and the port free goes straight to
+  // the port registers, which keeps a trapped command within 8 cycles of its
+  // buffer read. Order holds because the queue is empty.
   assign queue_empty = write_pointer == read_pointer;
   assign out_load = !trap_valid | trap_ready;
+  assign bypass = record_valid & queue_empty & out_load;
+  assign push = record_valid & !bypass;
   assign pop = out_load & !queue_empty;
 
-  // trap_ready arrives late from outside, so it only steers the read
-  // pointer's increment and the port registers' load.
+  // trap_ready arrives late from outside, so it only steers the pointers'
+  // increments, the entry gates and the port registers' load.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -228,10 +233,13 @@ module cfe_trap (
       trap_cause <= '0;
     end else begin
       if (out_load)
-        trap_valid <= !queue_empty;
+        trap_valid <= !queue_empty | record_valid;
       if (pop) begin
         trap_guest <= queue_guest[read_pointer[5:0]];
         trap_cause <= queue_cause[read_pointer[5:0]];
+      end else if (bypass) begin
+        trap_guest <= record_guest;
+        trap_cause <= record_cause;
       end
     end
   end
