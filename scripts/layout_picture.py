@@ -24,6 +24,8 @@ UNIT_COLOURS = {
     "u_regring": (153, 153, 51),
 }
 OTHER = (110, 110, 110)
+FILL = (40, 40, 52)
+FILL_MASTERS = ("FILLER", "DECAP", "TAPCELL")
 MACRO = (235, 235, 235)
 MACRO_EDGE = (40, 40, 40)
 KEEP_OUT = (120, 0, 0)
@@ -73,6 +75,9 @@ def main():
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock() or not inst.isPlaced():
+            continue
+        if master.getName().startswith(FILL_MASTERS):
+            fill(inst.getBBox(), FILL)
             continue
         unit = inst.getName().split("/")[0]
         fill(inst.getBBox(), UNIT_COLOURS.get(unit, OTHER))
