@@ -117,9 +117,11 @@ module cfe_dispatch #(
   // CHECKS
   // Checks wait for the first reset, since a simulation may start from a
   // random state.
-  logic checks_on = 1'b0;
+  logic checks_on;   // assertions only
 
-  always_ff @(posedge clk)
+  initial checks_on = 1'b0;
+
+  always @(posedge clk)
     if (!rst_n)
       checks_on <= 1'b1;
 

@@ -551,7 +551,6 @@ module cfe_guest #(
   // pick is muxed from the registered grant in the next cycle.
   logic [NUM_GUESTS-1:0] fetch_grant;
   logic                  fetch_fire;
-  logic                  fetch_any;
   logic [5:0]            reads_total;     // reads picked and not yet returned
   logic                  fetch_allowed;
 
@@ -572,9 +571,11 @@ module cfe_guest #(
     .request     (fetch_eligible),
     .enable      (fetch_allowed),
     .grant       (fetch_grant),
+    /* verilator lint_off PINCONNECTEMPTY */
     .choice      (),
-    .fire        (fetch_fire),
-    .any_request (fetch_any)
+    .any_request (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .fire        (fetch_fire)
   );
 
   // Both outcomes of the count are formed ahead of the late fire.
@@ -782,9 +783,11 @@ module cfe_guest #(
   // CHECKS ENABLE
   // Checks wait for the first reset, since a simulation may start from a
   // random state.
-  logic checks_on = 1'b0;
+  logic checks_on;   // assertions only
 
-  always_ff @(posedge clk)
+  initial checks_on = 1'b0;
+
+  always @(posedge clk)
     if (!rst_n)
       checks_on <= 1'b1;
 
