@@ -258,7 +258,7 @@ module cfe_fetch (
 
   // READ DATA LANDING
   logic         r_valid_q;
-  logic [4:0]   r_id_q;
+  logic [31:0]  r_select_q;   // axi_rid one-hot
   logic         r_error_q;
   logic         r_last_q;
   logic [255:0] r_data_q;
@@ -276,9 +276,11 @@ module cfe_fetch (
     end
   end
 
-  // Data is captured every cycle and qualified by r_valid_q.
+  // Data is captured every cycle and qualified by r_valid_q. The ID lands
+  // decoded, since the tracker lookup and the epoch compare behind it fill
+  // the next cycle.
   always_ff @(posedge clk) begin
-    r_id_q <= axi_rid;
+    r_select_q <= 32'd1 << axi_rid;
     r_error_q <= axi_rresp[1];   // SLVERR or DECERR; EXOKAY counts as OKAY
     r_last_q <= axi_rlast;
     r_data_q <= axi_rdata;
@@ -298,7 +300,7 @@ module cfe_fetch (
   logic        beat_done;
   logic        beat_clock;
 
-  assign beat_select = 32'd1 << r_id_q;
+  assign beat_select = r_select_q;
 
   always_comb begin
     hit_busy = |(busy & beat_select);

@@ -43,13 +43,13 @@ module cfe_guest #(
 
   // RETIRE
   input  logic [1:0]            leave_valid,
-  input  logic [5:0]            leave_guest_0,
-  input  logic [5:0]            leave_guest_1,
+  input  logic [NUM_GUESTS-1:0] leave_select_0,
+  input  logic [NUM_GUESTS-1:0] leave_select_1,
   input  logic [1:0]            discard_valid,
-  input  logic [5:0]            discard_guest_0,
-  input  logic [5:0]            discard_guest_1,
+  input  logic [NUM_GUESTS-1:0] discard_select,   // both lanes carry one guest
   input  logic                  stop_valid,
   input  logic [5:0]            stop_guest,
+  input  logic [NUM_GUESTS-1:0] stop_select,
   input  logic [3:0]            stop_cause,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [14:0]           stop_index,   // head reaches it by counting leaves
@@ -107,7 +107,7 @@ module cfe_guest #(
   logic [NUM_GUESTS-1:0][14:0] tail_ptr;
   logic [NUM_GUESTS-1:0][14:0] fetch_ptr;
   logic [NUM_GUESTS-1:0][14:0] dispatch_ptr;
-  logic [NUM_GUESTS-1:0][2:0]  dispatch_slot;
+  logic [NUM_GUESTS-1:0][2:0]  dispatch_first;   // first slot of the pick in stage A
   logic [NUM_GUESTS-1:0][14:0] head_ptr;
   logic [NUM_GUESTS-1:0][3:0]  ring_size;
   logic [NUM_GUESTS-1:0][3:0]  occupancy;
@@ -134,7 +134,7 @@ module cfe_guest #(
   logic        c1_advance;
   logic [5:0]  c1_guest;
   logic        c2_valid;
-  logic [5:0]  c2_guest;
+  logic [NUM_GUESTS-1:0] c2_select;   // one-hot guest, zero without a request
 
   // Pick mux stage
   logic                  select_valid;
@@ -300,7 +300,7 @@ module cfe_guest #(
   logic                  s3_stopped;
   logic                  s3_tail_stop;
   logic                  s3_drop;
-  logic [NUM_GUESTS-1:0] s3_select;
+  logic [NUM_GUESTS-1:0] s3_select;     // s3_guest one-hot
   logic                  tail_trap_valid_q;
   logic                  s3_clock;
 
@@ -318,6 +318,7 @@ module cfe_guest #(
       s3_valid <= s2_advance | (s3_valid & ~s3_execute);
       if (s2_advance) begin
         s3_guest <= s2_guest;
+        s3_select <= decode_guest(s2_guest);
         s3_tail <= s2_tail;
         s3_head <= s2_head;
         s3_unknown <= ~s2_in_range;
@@ -326,8 +327,6 @@ module cfe_guest #(
       end
     end
   end
-
-  assign s3_select = decode_guest(s3_guest);
 
   // A command trap of the same guest in this cycle wins over a tail stop,
   // and the doorbell is then dropped and counted.
@@ -495,6 +494,8 @@ module cfe_guest #(
       c1_valid <= 1'b0;
       c1_read <= 1'b0;
       c2_valid <= 1'b0;
+      c2_select <= '0;
+      c2_new_head <= '0;
       c2_enable <= 1'b0;
       c2_disable <= 1'b0;
       c2_resume <= 1'b0;
@@ -503,6 +504,9 @@ module cfe_guest #(
       c1_valid <= c1_valid_next;
       c1_read <= c1_read_now;
       c2_valid <= c1_advance;
+      c2_select <= decode_guest(c1_guest) & {NUM_GUESTS{c1_advance}};
+      if (c1_advance)
+        c2_new_head <= (c1_op == OP_ENABLE) ? '0 : c1_head;
       // Disabling a disabled guest is answered OK and changes nothing.
       c2_enable <= c1_advance & c1_accept & (c1_op == OP_ENABLE);
       c2_disable <= c1_advance & c1_accept & (c1_op == OP_DISABLE) & c1_read_enabled;
@@ -526,9 +530,7 @@ module cfe_guest #(
       c1_read_idle <= status_pipeline == 5'd0;
     end
     if (c1_advance) begin
-      c2_guest <= c1_guest;
       c2_status <= c1_status;
-      c2_new_head <= c1_head;
       c2_old_head <= c1_read_head;
     end
   end
@@ -680,9 +682,10 @@ module cfe_guest #(
   // DISPATCH POINTER (stage A)
   // The pointer is read by the registered grant and written back one cycle
   // later. A guest picked in two cycles running reads the value that is
-  // still on its way back. The slot bits, which address the buffers, come
-  // from the slot counter that the pick has already advanced, less the
-  // count taken.
+  // still on its way back. The slot bits, which address the buffers, are
+  // the slot counter that the pick has already advanced, less the count
+  // taken. Each guest forms that difference from its own registers, so only
+  // the one-hot select lies between the grant register and the buffers.
   logic [NUM_GUESTS-1:0] dispatch_grant_q;
   logic [2:0]            grant_slot;
   logic [14:3]           dispatch_read;
@@ -698,14 +701,13 @@ module cfe_guest #(
     grant_slot = '0;
     dispatch_read = '0;
     for (int g = 0; g < NUM_GUESTS; g++) begin
-      grant_slot = grant_slot | (dispatch_slot[g] & {3{dispatch_grant_q[g]}});
+      grant_slot = grant_slot | (dispatch_first[g] & {3{dispatch_grant_q[g]}});
       dispatch_read = dispatch_read | (dispatch_ptr[g][14:3] & {12{dispatch_grant_q[g]}});
     end
   end
 
   assign dispatch_forward = writeback_valid & (writeback_guest == dispatch_guest);
-  assign dispatch_index = {dispatch_forward ? writeback_index[14:3] : dispatch_read,
-                           grant_slot - {1'b0, dispatch_count}};
+  assign dispatch_index = {dispatch_forward ? writeback_index[14:3] : dispatch_read, grant_slot};
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -724,25 +726,32 @@ module cfe_guest #(
   // SHARED WRITE BUSES
   // Every guest's pointer loads from one bus through its own clock gate, and
   // the reset value comes through the same bus. The reset is registered here
-  // and in each guest, at one edge, so that no single net carries it across
-  // the unit. The guests then leave reset one cycle after the shared logic.
+  // and in each guest at one edge, so the guests leave reset one cycle after
+  // the shared logic. Synthesis merges these copies into one flop.
   logic bus_rst_n;
 
   always_ff @(posedge clk)
     bus_rst_n <= rst_n;
 
-  logic        clear_bus;
+  logic        clear_bus;   // bus_rst_n low or c2_enable
   logic [14:0] tail_bus;
   logic [14:0] fetch_bus;
   logic [14:0] dispatch_bus;
   logic [14:0] head_bus;
   logic [3:0]  size_bus;
 
-  assign clear_bus = ~bus_rst_n | c2_enable;
+  // The clear has its own register, loaded like bus_rst_n and c2_enable, so
+  // that the bus select does not wait at the end of the merged reset's tree.
+  always_ff @(posedge clk)
+    clear_bus <= ~rst_n | (c1_advance & c1_accept & (c1_op == OP_ENABLE));
+
   assign tail_bus = clear_bus ? '0 : s3_tail;
   assign fetch_bus = clear_bus ? '0 : (c2_resume ? c2_old_head : fetch_advanced);
   assign dispatch_bus = clear_bus ? '0 : (c2_resume ? c2_old_head : writeback_index);
-  assign head_bus = clear_bus ? '0 : c2_new_head;
+  // The head bus takes no clear. The new head resets with the unit, a cycle
+  // ahead of bus_rst_n, and an enable loads it with zero, so it is already
+  // zero whenever the bus must be.
+  assign head_bus = c2_new_head;
   assign size_bus = bus_rst_n ? size_write_code : '0;
 
   // EVENT DECODE
@@ -767,18 +776,20 @@ module cfe_guest #(
   assign dispatch_hit = decode_guest(writeback_guest) & {NUM_GUESTS{writeback_valid}};
   assign fill_hit = decode_guest(fill_guest) & {NUM_GUESTS{fill_valid}};
   assign done_hit = decode_guest(read_done_guest) & {NUM_GUESTS{read_done_valid}};
-  assign stop_hit = decode_guest(stop_guest) & {NUM_GUESTS{stop_valid}};
+  assign stop_hit = stop_select & {NUM_GUESTS{stop_valid}};
   assign doorbell_hit = (decode_guest(s2_guest) & {NUM_GUESTS{s2_valid}}) | (s3_select & {NUM_GUESTS{s3_valid}});
-  assign tail_stop_hit = s3_select & {NUM_GUESTS{s3_tail_stop}};
+  // For the selected guest, s3_stopped reduces to that guest's own stop bit
+  // and stop hit, so each guest reads those instead of the shared compare.
+  assign tail_stop_hit = s3_select & ~stopped & ~stop_hit & {NUM_GUESTS{s3_execute & s3_reject}};
   assign tail_write = s3_select & {NUM_GUESTS{s3_execute & s3_accept}};
-  assign control_hit = decode_guest(c2_guest) & {NUM_GUESTS{c2_valid}};
+  assign control_hit = c2_select;
   assign control_next = decode_guest(c1_guest) & {NUM_GUESTS{c1_advance}};
   assign taken_hit = decode_guest(trap_taken_guest) & {NUM_GUESTS{trap_taken_valid}};
   assign size_hit = decode_guest(size_write_guest) & {NUM_GUESTS{size_write_valid}};
-  assign leave_hit_0 = decode_guest(leave_guest_0) & {NUM_GUESTS{leave_valid[0]}};
-  assign leave_hit_1 = decode_guest(leave_guest_1) & {NUM_GUESTS{leave_valid[1]}};
-  assign discard_hit_0 = decode_guest(discard_guest_0) & {NUM_GUESTS{discard_valid[0]}};
-  assign discard_hit_1 = decode_guest(discard_guest_1) & {NUM_GUESTS{discard_valid[1]}};
+  assign leave_hit_0 = leave_select_0 & {NUM_GUESTS{leave_valid[0]}};
+  assign leave_hit_1 = leave_select_1 & {NUM_GUESTS{leave_valid[1]}};
+  assign discard_hit_0 = discard_select & {NUM_GUESTS{discard_valid[0]}};
+  assign discard_hit_1 = discard_select & {NUM_GUESTS{discard_valid[1]}};
 
   // CHECKS ENABLE
   // Checks wait for the first reset, since a simulation may start from a
@@ -849,7 +860,7 @@ module cfe_guest #(
     assign tail_ptr[g] = tail_q;
     assign fetch_ptr[g] = fetch_q;
     assign dispatch_ptr[g] = dispatch_q;
-    assign dispatch_slot[g] = dispatch_slot_q;
+    assign dispatch_first[g] = took_two_q ? slot_back_2 : slot_back_1;
     assign head_ptr[g] = head_q;
     assign ring_size[g] = size_q;
     assign occupancy[g] = occupancy_q;
@@ -1112,6 +1123,8 @@ module cfe_guest #(
           else $error("guest %0d dispatched an empty slot", g);
         assert (dispatch_grant_q[g] || dispatch_hit[g] || (dispatch_slot_q == dispatch_q[2:0]))
           else $error("guest %0d dispatch slot and pointer disagree", g);
+        assert (!dispatch_grant_q[g] || dispatch_first[g] == dispatch_slot_q - {1'b0, dispatch_count})
+          else $error("guest %0d first slot and dispatch count disagree", g);
       end
     end
   end
@@ -1125,6 +1138,12 @@ module cfe_guest #(
         else $error("control operation overlaps a doorbell or another request");
       assert (!(fetch_fire && select_valid && !select_fire))
         else $error("fetch pick while the pick mux stage holds");
+      assert (clear_bus == (~bus_rst_n | c2_enable))
+        else $error("bus clear disagrees with reset and enable");
+      assert (!clear_bus || head_bus == '0)
+        else $error("head bus not zero at a reset or enable");
+      assert (tail_stop_hit == (s3_select & {NUM_GUESTS{s3_tail_stop}}))
+        else $error("tail stop of a guest disagrees with stage 3");
     end
   end
 

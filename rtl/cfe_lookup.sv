@@ -56,7 +56,6 @@ module cfe_lookup #(
   localparam logic [3:0] CAUSE_STREAM = 4'd3;
   localparam logic [3:0] CAUSE_DOMAIN = 4'd4;
 
-  localparam logic [63:0] GUEST_MASK = NUM_GUESTS >= 64 ? {64{1'b1}} : (64'd1 << NUM_GUESTS) - 64'd1;
 
   // POST-RESET CLEAR
   logic       clearing;
@@ -395,6 +394,8 @@ module cfe_lookup #(
   logic [1:0]   return_valid;
   logic [5:0]   read_guest;
   logic [5:0]   return_guest;
+  logic [NUM_GUESTS-1:0] return_guest_select;   // return_guest one-hot
+  logic [63:0]  guest_bit;                       // the same, one bit per bitmap column
   logic [127:0] lane_verdict_command [2];
   logic [14:0]  lane_verdict_index   [2];
   logic [3:0]   lane_verdict_cause   [2];
@@ -483,8 +484,6 @@ module cfe_lookup #(
     // Return crossbar and bit select
     logic [63:0] stream_word;
     logic [63:0] domain_word;
-    logic [63:0] stream_masked;
-    logic [63:0] domain_masked;
     logic        stream_owned;
     logic        domain_owned;
     logic [3:0]  cause_next;
@@ -501,10 +500,11 @@ module cfe_lookup #(
         domain_word = domain_word | ({64{return_select[STREAM_BANKS + bank]}} & bank_word[STREAM_BANKS + bank]);
     end
 
-    assign stream_masked = stream_word & GUEST_MASK;
-    assign domain_masked = domain_word & GUEST_MASK;
-    assign stream_owned = stream_masked[return_guest];
-    assign domain_owned = domain_masked[return_guest];
+    // The guest's column is picked by a one-hot register rather than by
+    // return_guest, whose decode would fan out to every bit of both words.
+    // Columns at and above NUM_GUESTS stay unowned.
+    assign stream_owned = |(stream_word & guest_bit);
+    assign domain_owned = |(domain_word & guest_bit);
 
     // Fetch, opcode and reserved causes come from decode and outrank ownership.
     always_comb begin
@@ -567,7 +567,10 @@ module cfe_lookup #(
 
   always_ff @(posedge return_guest_clk) begin
     return_guest <= read_guest;
+    return_guest_select <= NUM_GUESTS'(64'd1 << read_guest);
   end
+
+  assign guest_bit = 64'(return_guest_select);
 
   always_ff @(posedge verdict_guest_clk) begin
     verdict_guest <= return_guest;

@@ -1,5 +1,6 @@
 // Retire stage: verdicts to the command output queue or the trap path.
 module cfe_retire #(
+  parameter int NUM_GUESTS     = 64,
   parameter int OUTPUT_CREDITS = 22   // output queue entries, even
 ) (
   input  logic         clk,
@@ -22,14 +23,14 @@ module cfe_retire #(
   input  logic [5:0]   tail_trap_guest,
   output logic         stop_valid,
   output logic [5:0]   stop_guest,
+  output logic [NUM_GUESTS-1:0] stop_select,
   output logic [3:0]   stop_cause,
   output logic [14:0]  stop_index,
   output logic [1:0]   leave_valid,
-  output logic [5:0]   leave_guest_0,
-  output logic [5:0]   leave_guest_1,
+  output logic [NUM_GUESTS-1:0] leave_select_0,
+  output logic [NUM_GUESTS-1:0] leave_select_1,
   output logic [1:0]   discard_valid,
-  output logic [5:0]   discard_guest_0,
-  output logic [5:0]   discard_guest_1,
+  output logic [NUM_GUESTS-1:0] discard_select,
 
   // DISPATCH CREDITS
   output logic [1:0]   credit_return,
@@ -59,6 +60,15 @@ module cfe_retire #(
   localparam int COUNT_BITS   = $clog2(DEPTH + 1);
   localparam int TOTAL_BITS   = POINTER_BITS + 2;
   localparam int ENTRY_BITS   = 134;            // guest and command
+
+  function automatic logic [NUM_GUESTS-1:0] decode_guest(input logic [5:0] id);
+    logic [7:0] low;
+    logic [7:0] high;
+    low = 8'd1 << id[2:0];
+    high = 8'd1 << id[5:3];
+    for (int g = 0; g < NUM_GUESTS; g++)
+      decode_guest[g] = high[g / 8] & low[g % 8];
+  endfunction
 
   // RETIRE DECISION
   // The guest state takes a trap from the trap register and shows it in
@@ -364,12 +374,20 @@ module cfe_retire #(
 
   assign discard_valid = discard_registered;
 
+  // The guests go to the guest state decoded, one bit for each guest, so
+  // that no decoder sits in front of its counters. The trap register loads
+  // the verdict guest at the same edge as the verdict select, so the select
+  // also serves the stop.
+  logic [NUM_GUESTS-1:0] verdict_select;
+
   always_ff @(posedge clk) begin
-    leave_guest_0   <= cmd_guest[5:0];
-    leave_guest_1   <= cmd_guest[11:6];
-    discard_guest_0 <= verdict_guest;
-    discard_guest_1 <= verdict_guest;
+    leave_select_0 <= decode_guest(cmd_guest[5:0]);
+    leave_select_1 <= decode_guest(cmd_guest[11:6]);
+    verdict_select <= decode_guest(verdict_guest);
   end
+
+  assign discard_select = verdict_select;
+  assign stop_select    = verdict_select;
 
   // CREDIT RETURN
   // Up to four credits can free in one cycle (two leave, two dropped), so the
@@ -543,6 +561,9 @@ module cfe_retire #(
 
   latency_slot_1: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(cmd_valid[1] && ready_settled) || 4'(stamp - cmd_stamp[1]) <= 4'd3);
+
+  stop_select_matches_guest: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    !stop_valid || stop_select == decode_guest(stop_guest));
 
   stop_seen_by_guest: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !previous_trap_valid || guest_stopped[previous_trap_guest]);

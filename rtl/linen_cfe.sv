@@ -166,13 +166,13 @@ module linen_cfe #(
 
   // RETIRE TO GUEST STATE
   logic [1:0]   leave_valid;
-  logic [5:0]   leave_guest_0;
-  logic [5:0]   leave_guest_1;
+  logic [NUM_GUESTS-1:0] leave_select_0;
+  logic [NUM_GUESTS-1:0] leave_select_1;
   logic [1:0]   discard_valid;
-  logic [5:0]   discard_guest_0;
-  logic [5:0]   discard_guest_1;
+  logic [NUM_GUESTS-1:0] discard_select;
   logic         stop_valid;
   logic [5:0]   stop_guest;
+  logic [NUM_GUESTS-1:0] stop_select;
   logic [3:0]   stop_cause;
   logic [14:0]  stop_index;
   logic [63:0]  guest_stopped;
@@ -275,13 +275,13 @@ module linen_cfe #(
     .dispatch_count    (dispatch_count),
     .dispatch_index    (dispatch_index),
     .leave_valid       (leave_valid),
-    .leave_guest_0     (leave_guest_0),
-    .leave_guest_1     (leave_guest_1),
+    .leave_select_0    (leave_select_0),
+    .leave_select_1    (leave_select_1),
     .discard_valid     (discard_valid),
-    .discard_guest_0   (discard_guest_0),
-    .discard_guest_1   (discard_guest_1),
+    .discard_select    (discard_select),
     .stop_valid        (stop_valid),
     .stop_guest        (stop_guest),
+    .stop_select       (stop_select),
     .stop_cause        (stop_cause),
     .stop_index        (stop_index),
     .guest_stopped     (guest_stopped),
@@ -481,6 +481,7 @@ module linen_cfe #(
 
   // RETIRE AND COMMAND OUTPUT
   cfe_retire #(
+    .NUM_GUESTS     (NUM_GUESTS),
     .OUTPUT_CREDITS (OUTPUT_CREDITS)
   ) u_retire (
     .clk                  (core_clk),
@@ -499,14 +500,14 @@ module linen_cfe #(
     .tail_trap_guest      (tail_trap_guest),
     .stop_valid           (stop_valid),
     .stop_guest           (stop_guest),
+    .stop_select          (stop_select),
     .stop_cause           (stop_cause),
     .stop_index           (stop_index),
     .leave_valid          (leave_valid),
-    .leave_guest_0        (leave_guest_0),
-    .leave_guest_1        (leave_guest_1),
+    .leave_select_0       (leave_select_0),
+    .leave_select_1       (leave_select_1),
     .discard_valid        (discard_valid),
-    .discard_guest_0      (discard_guest_0),
-    .discard_guest_1      (discard_guest_1),
+    .discard_select       (discard_select),
     .credit_return        (credit_return),
     .command_trap_valid   (command_trap_valid),
     .command_trap_guest   (command_trap_guest),
