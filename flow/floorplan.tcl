@@ -9,10 +9,15 @@ set block [ord::get_db_block]
 # OUTLINE
 # A 1.5:1 landscape core sized from the synthesized cell area plus the
 # macros at 48% utilization. The keep-out is added on top of that area.
+# Flops count at the area of the scan flop that replaces them, since the
+# scan stage comes before placement.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(SL|L)$} [$master getName] -> drive vt]} {
+    set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  }
   set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
