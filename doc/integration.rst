@@ -189,10 +189,10 @@ Pins and floorplan
      - 34
      - M5
 
-The outline is a 1.5:1 landscape rectangle of about 270 x 180 um before
-synthesis. Its final size is fixed at RTL freeze from the measured area and
-will be given here and in the LEF. The exact pin order is written by the
-full pass.
+The outline was fixed at RTL freeze (commit 4e716e7) from the measured
+area: a die of 285.66 x 191.16 um with a core of 283.5 x 189.0 um inside a
+1.08 um margin. The exact pin order is that of the routed database
+(build/backend/final.def).
 
 A 45 x 45 um keep-out in the northeast corner is reserved for the I/O die's
 process monitor and thermal sensor. The block places no cell, wire, strap or

@@ -403,8 +403,11 @@ Floorplan
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-The cell area is estimated from the flop count, since the guest count sets
-most of the size.
+The RTL is frozen at commit 4e716e7, and the outline is derived from the
+netlist that synthesis makes of it. Every flop is counted at the area of the
+scan flop that replaces it, since the chains are stitched before placement.
+Clock tree, hold and repair buffers are not counted, so they come out of the
+52% that the starting utilization leaves free.
 
 .. list-table::
    :header-rows: 1
@@ -413,37 +416,34 @@ most of the size.
    * - Item
      - Area (um2)
      - Basis
-   * - Scan flops, about 13,000 ``SDFHx1``
-     - 4,740
-     - 0.3645 um2 each
-   * - Other cells, about 37,000
-     - 3,700
-     - 0.10 um2 on average
-   * - Clock tree, hold and repair buffers
-     - 560
-     - about 7% on top
-   * - Cells
-     - 9,000
-     - estimate until synthesis
+   * - Cells, 69,351 of them with 15,426 flops
+     - 10,827.7
+     - synthesis at 4e716e7, flops at their ``SDFH`` area
    * - Macros
-     - 13,790
-     - LEF sizes
+     - 13,786.2
+     - LEF sizes of the 22 SRAMs
    * - Total
-     - 22,790
+     - 24,613.9
      -
 
-The largest flop groups are the guest state (about 90 bits per guest),
-the output queue (``OUTPUT_CREDITS`` commands of 134 bits) and the command
-words carried through the lanes. The outline is a 1.5:1 landscape rectangle
-sized for 48% starting utilization, because the bank crossbar is wire-bound,
-with the keep-out left out of the count:
+The outline is a 1.5:1 landscape rectangle sized for 48% starting
+utilization, because the bank crossbar is wire-bound, with the keep-out left
+out of the count:
 
-- 22,790 / 0.48 = 47,480 um2 of usable area
-- plus the 45 x 45 um keep-out, 2,025 um2, gives 49,505 um2
-- at 1.5:1 that is 272 x 182 um, and we plan with about 270 x 180 um
+- 24,613.9 / 0.48 = 51,279 um2 of usable area
+- plus the 45 x 45 um keep-out, 2,025 um2, gives 53,304 um2
+- at 1.5:1 the core is 188.5 um high, rounded up to a whole number of row
+  pairs (0.54 um), so the core is 283.5 x 189.0 um
+- with a 1.08 um margin on every side the die is 285.66 x 191.16 um
+- the starting utilization over the core without the keep-out is 47.7%
 
-The outline is fixed at RTL freeze from the measured cell area, and this
-section will then be updated with it.
+The floorplan stage computes these figures from the netlist and prints them
+(``floorplan:`` lines of its log). Before synthesis we had planned about
+270 x 180 um from an estimate of 9,000 um2 of cells. The larger figure comes
+from the guest state (about 560 cells a guest at 48 guests) and from 15,426
+flops against the 13,000 of the estimate. Since the RTL
+is frozen, the outline changes only with a later RTL change that a report,
+a review or a failing test calls for.
 
 Keep-out
 ~~~~~~~~
@@ -540,8 +540,10 @@ For static IR analysis, each supply net is fed at the parent die's
 connections to our M9 straps, one point every 50 um in each direction,
 starting 25 um from the southwest corner, and never along the whole strap.
 This pitch is the integration assumption, stated again in the Linen-CFE
-integration notes. On a 270 x 180 um outline it gives about 20 feed points
-per net, and a point that would fall in the keep-out is left out. The limit is 2% static drop on each
+integration notes. On the 285.66 x 191.16 um die it gives 23 feed points
+per net, since the point that would fall in the keep-out is left out. Each
+point is moved onto the nearest M9 strap of its net (scripts/power_sources.py
+writes them for sign-off from the routed database). The limit is 2% static drop on each
 rail, which is 14 mV at the typical corner's 0.7 V that the static analysis
 uses.
 The block is flat, so the whole 2% is its own, counted from the feed points.
@@ -746,7 +748,17 @@ revision would stay under 30%.
 
 The base is built for the fast clock. The pipeline is fixed at RTL freeze for
 888.9 ps, and the base flow repairs with a setup margin so that the routed
-base keeps positive slack against 888.9 ps on most paths. Every path needs
+base keeps positive slack against 888.9 ps on most paths.
+
+The RTL froze at commit 4e716e7, after the first full pass. Its last changes
+were the trap queue bypass, which brings a trapped command to the trap port
+8 cycles after its buffer read (the bench measured 9), and one-hot guest
+selects registered beside the binary guest IDs of the control stage, the
+retire discard, stop and leave, doorbell stage 3, the fetch read ID and the
+lookup bit select, which took the decoded-guest paths out of the 888.9 ps
+report at placement (runs/closure-8.rst). Any later RTL change needs a reason
+from a report, a review or a failing test, and coverage is part of CI from
+the freeze on. Every path needs
 about 36 ps more at 1.125 GHz (37 ps of period less 1.1 ps of uncertainty).
 
 The fast revision is reached by ECO rounds on the base's routed database:

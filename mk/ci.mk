@@ -7,7 +7,7 @@ CI_JOBS ?= 6
 
 ci-signoff:
 	mkdir -p $(CI_DIR)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CI_JOBS) --out build/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out build/signoff-ci
 
 ci-model:
 	python3 model/test_cfe_model.py
