@@ -16,16 +16,17 @@ bench runs are workload, peak, conflict, traps, pointers, ring, reenable,
 backpressure, reset_core, reset_ring and reset_both, all run by ``make sim``.
 The flow runs are the placed timing of the trial netlist and the full pass
 (routing and sign-off). Findings P1 and P2 came from the protocol model, and
-T1 and T2 from the RTL work.
+T1 to T3 from the RTL work and its testbench.
 
 The Status column gives the state of the covering runs:
 
-- ``make sim`` at commit 94904bf: ten runs pass. reset_both, which starts
-  from a random state, fails at time 0 on the retire assertion
-  ``queue_never_overflows`` (see T2). The peak and conflict runs print
-  ``FIGURE peak_cmds_per_kcycle 2000`` and ``FIGURE
-  conflict_cmds_per_kcycle 1000``.
-- ``make xcheck`` at commit 94904bf passes: no control output is X or Z
+- ``make sim`` at commit 4e716e7 (the RTL freeze): all eleven runs pass,
+  reset_both from its random start included. The peak and conflict runs
+  print ``FIGURE peak_cmds_per_kcycle 2000`` and ``FIGURE
+  conflict_cmds_per_kcycle 1000``, and ``make bench-latency`` measures at
+  most 6 cycles from buffer to pins for validated commands and 8 for trapped
+  ones.
+- ``make xcheck`` at commit 4e716e7 passes: no control output is X or Z
   after reset.
 - ``make model`` at commit 41f8aff passes (4,784,469 states, no error), with
   bitmap writes left out.
@@ -398,12 +399,20 @@ Minor
        ``queue_never_overflows`` in retire and "lane pair indices not
        consecutive" in ``cfe_cmdbuf``.
      - The assertions of each unit are armed only after reset has been seen
-       (``checks_armed``). This is done in the trap unit, ring table, lookup
-       and ring engine (commit 20f378e) and still to follow in retire,
-       guest state, command buffers, fetch and dispatch.
+       (``checks_armed``), in every unit that has them.
      - reset_both
-     - open: reset_both fails at commit 94904bf on
-       ``queue_never_overflows``
+     - reset_both passes at 4e716e7
+   * - T3
+     - A trapped command passes retire's trap register, the trap unit's
+       record register, a trap queue entry and the trap port register, and
+       reaches the trap port 9 cycles after its buffer read, against the
+       8 allowed. Validated commands take 6.
+     - A record that finds the trap queue empty and the port free loads the
+       trap port registers directly. Only a trap that queues behind another
+       waits one cycle more.
+     - ``make bench-latency`` (peak and traps runs), in CI and ``make
+       signoff``
+     - passes at 4e716e7: 6 cycles validated, 8 trapped
 
 Raised and not taken
 --------------------

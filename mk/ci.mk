@@ -21,6 +21,7 @@ ci:
 	 ( $(MAKE) --no-print-directory ci-flow > $(CI_DIR)/flow.log 2>&1; echo $$? > $(CI_DIR)/flow.status ) & \
 	 ( $(MAKE) --no-print-directory ci-model > $(CI_DIR)/model.log 2>&1; echo $$? > $(CI_DIR)/model.status ; \
 	   $(MAKE) --no-print-directory xcheck > $(CI_DIR)/xcheck.log 2>&1; echo $$? > $(CI_DIR)/xcheck.status ; \
-	   $(MAKE) --no-print-directory bench-latency > $(CI_DIR)/latency.log 2>&1; echo $$? > $(CI_DIR)/latency.status ) & \
+	   $(MAKE) --no-print-directory bench-latency > $(CI_DIR)/latency.log 2>&1; echo $$? > $(CI_DIR)/latency.status ; \
+	   $(MAKE) --no-print-directory lint > $(CI_DIR)/lint.log 2>&1; echo $$? > $(CI_DIR)/lint.status ) & \
 	 wait
-	@python3 scripts/ci_tally.py $(CI_DIR) signoff flow model xcheck latency
+	@python3 scripts/ci_tally.py $(CI_DIR) signoff flow model xcheck latency lint
