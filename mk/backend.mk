@@ -21,7 +21,7 @@ BACKEND_ENV = PROJECT_ROOT=$(BACKEND_ROOT) FLOW_DIR=$(BACKEND_ROOT)/build/flow \
   REPAIR_TNS_PERCENT=$(REPAIR_TNS_PERCENT)
 BACKEND_COMMON = flow/common.tcl flow/backend.tcl constraints/linen_cfe.sdc
 
-.PHONY: backend-cts backend-repair backend-groute backend-route final backend-checks \
+.PHONY: backend-cts backend-repair backend-groute backend-route final final-888 backend-checks \
   backend-clean FORCE
 backend-cts: $(BACKEND_DIR)/7_cts.odb
 backend-repair: $(BACKEND_DIR)/8_repair.odb
@@ -55,6 +55,15 @@ $(eval $(call backend_stage,final,$(BACKEND_DIR)/10_route.odb,flow/finish.tcl,))
 # The GDS, netlist and DEF are written by the final stage with its database.
 $(BACKEND_DIR)/final.gds $(BACKEND_DIR)/final.v $(BACKEND_DIR)/final.def: $(BACKEND_DIR)/final.odb
 	@test -f $@ || { echo "backend: final wrote no $(notdir $@)"; exit 1; }
+
+# The routed base timed at the fast revision's 888.9 ps.
+final-888: $(BACKEND_DIR)/reports/final_888.9_summary.txt
+
+$(BACKEND_DIR)/reports/final_888.9_summary.txt: $(BACKEND_DIR)/final.odb $(BACKEND_ROOT)/flow/report_final.tcl
+	set -o pipefail; cd $(BACKEND_DIR) && $(BACKEND_ENV) \
+	  $(BACKEND_OPENROAD) -no_init -threads $(BACKEND_THREADS) -exit $(BACKEND_ROOT)/flow/report_final.tcl 2>&1 \
+	  | tee $(BACKEND_DIR)/logs/final_888.9.log > /dev/null \
+	  || { tail -30 $(BACKEND_DIR)/logs/final_888.9.log; exit 1; }
 
 # CHECKS
 # The targets that sign-off does not measure, on the final views.

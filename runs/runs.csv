@@ -17,3 +17,4 @@ backend-4,20b2838,global route (placed netlist of cf6bf4a),0.8,0.0,11.6,0,not ru
 backend-5,b96ded3,global route (whole flow rebuilt from synthesis by make final),0.9,0.0,12.1,0,not run,not recorded
 backend-6,b96ded3,detailed route iteration 0 (stopped after 65 min; 45,346 violations at 90% of the first pass),not run,not run,not run,0,not run,not recorded
 closure-8,8fcb839,global placement and repair_design (48 guests; one-hot guest selects),-1.3,-1.3,23.2,not run,not run,11605
+backend-7,1a83c76,global route (frozen RTL rebuilt from synthesis by make final; derived outline),-1.2,-1.2,8.5,0,not run,not recorded

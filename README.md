@@ -2,7 +2,7 @@
 
 Linen-CFE is the guest command fetch and validation front end of a server IOMMU. Each of 48 guests owns a command ring in memory. A doorbell marks a guest pending, a round robin picks one guest a cycle, and the fetch engine reads its ring over a 256-bit AXI4 read master into eight two-port command buffers. Two decode lanes check each command's opcode and reserved fields and look its stream and domain up in twelve ownership bitmap banks. Legal commands leave in guest order on a two-wide output to the command processor, and an illegal one goes to a trap log and a trap port, and stops only its own guest. The hypervisor sets up rings and bitmaps over a daisy-chained register ring on its own 100 MHz clock.
 
-The block is closed flat in ASAP7 as `linen_cfe`, with 22 SRAM macros, at 1.08 GHz (base revision). The 1.125 GHz revision is to be reached later by timing ECO rounds on the base's routed database.
+The block is closed flat in ASAP7 as `linen_cfe`, with 22 SRAM macros, at 1.08 GHz (base revision). The 1.125 GHz revision is to be reached later by timing ECO rounds on the base's routed database. The RTL is frozen at commit 4e716e7, and the outline (a 285.66 x 191.16 um die) was derived from that netlist at 48% starting utilization, as the specification shows under Floorplan.
 
 ![Placed linen_cfe at a47cb58: guest state orange, retire blue, lookup red, command buffers green, fetch light blue, register ring olive, trap violet, dispatch yellow; macros white, keep-out dark red](doc/layout_placed.png)
 
@@ -10,52 +10,56 @@ The picture is the placed database of run trial-1 (commit a47cb58), drawn by `ma
 
 ## Targets and results
 
-Figures come from runs/trial-1.rst (commit a47cb58, a clean clone through placement) and the CI run of a clean clone at 44e048e (bench, mutants), unless the row says otherwise. SRAM timing rests on typical-only Liberty with a 10% derate, so every timing figure is an estimate until routing and sign-off.
+Nothing is signed off yet. Figures come from the rebuild of the frozen RTL at commit 1a83c76 (run backend-7, the whole flow from synthesis with `make final`), from the sign-off groups run on its global-route database, and from the CI run of a clean clone at 1e09954, unless the row says otherwise. Later commits change only documents, CI, sign-off files written from the layout and run records. SRAM timing rests on typical-only Liberty with a 10% derate, so every timing figure is an estimate.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core_clk base, placed setup at SS | -46 ps or better at 925.9 ps | -0.2 ps (TNS -0.3 ps) | trial-1 | met (trial criterion) |
-| same netlist against the final clock | reported | -36.1 ps at 888.9 ps | trial-1 | for the ECO rounds |
-| setup and hold after global route, SS and FF | no negative slack | +0.9 ps setup at SS, hold +19.0 ps SS, +12.1 ps FF, no overflow (estimates) | backend-5 (b96ded3) | open until routed and signed off |
-| peak throughput, lanes on different banks | 2,000 commands a kcycle | 2,000 | bench, CI | met |
-| throughput with every pair on one bank | 1,000 commands a kcycle | 1,000 | bench, CI | met |
-| buffer read to pins, no conflicts | 8 cycles | 6 by design (5 to the verdict, retire asserted at 3 or fewer) | bench, RTL assertions | met in simulation |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30, 20 of 20 | CI at 44e048e | met, 2 survivors open |
-| cells | about 50,000 (ceiling 100,000) | 68,557 synthesised at 48 guests | trial-1 | over the plan, see below |
-| SLVT share | 35% cap, 25% in the base | 14.8% of cells (placed) | trial-1 | met so far |
-| utilization at start | 48% | 48.0% at synthesis, 51.8% placed | trial-1 | met |
+| core_clk base, setup at SS after global route | no negative slack at 925.9 ps | -1.2 ps (estimate) | backend-7 | open until routed and signed off |
+| hold after global route | no negative slack at SS and FF | +22.4 ps SS, +8.5 ps FF (estimates) | backend-7 | open until routed and signed off |
+| global route overflow | none | none (25.2% of resources used) | backend-7 | met |
+| same design against the final clock, placed | reported | -37.7 ps at 888.9 ps (-1.8 ps at 925.9 ps) | CI flow at 1e09954 | for the ECO rounds |
+| peak throughput, lanes on different banks | 2,000 commands a kcycle | 2,000 | bench, CI at 1e09954 | met |
+| throughput with every pair on one bank | 1,000 commands a kcycle | 1,000 | bench, CI at 1e09954 | met |
+| buffer read to pins, no conflicts | 8 cycles | 6 validated, 8 trapped (every command without a bank conflict, ownership write or back-pressure) | `make bench-latency`, CI at 1e09954 | met in simulation |
+| mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | CI at 1e09954 | met, 1 survivor open |
+| coverage | 90% lines and branches | 99.2% of lines, 98.2% of branches | CI at 1e09954 | met |
+| gate-level bench, netlist against RTL, equivalence, structure, crossings | pass | pass (gatesim on the synthesized and global-route netlists) | sign-off groups on backend-7's global-route database | met before routing |
+| cells | about 50,000 (ceiling 100,000) | 69,351 synthesized, 87,796 after repair | backend-7 | over the plan, see below |
+| SLVT share | 35% cap, 25% in the base | 14.2% of cells | backend-7 | met so far |
+| utilization at start | 48% | 47.7% over the core without the keep-out | backend-7 floorplan | met |
 | static IR drop | 2% per rail | not run | | open |
 | DRC, LVS, antennas | kit deck clean | not run | | open |
-| coverage | 90% lines and branches | 99.2% of lines, 98.2% of branches | `signoff run --only coverage` at 74c7473 | met, not yet in CI (joins at RTL freeze) |
 
 The guest count was set to 48, the lowest the specification allows, because the first synthesis gave 72,903 cells at 64 guests and 60,979 at 48 (`make rtl-cells`). The guest state costs about 560 cells a guest, mostly in its 48-way read selects.
 
 ## What is closed and what is open
 
-Closed as of 44e048e: the specification and interface (doc/), the design review table, the Murphi protocol model (`make model`), the full RTL with all 22 macros, the testbench with eleven runs, the mutant bars, the four-state run, and the trial netlist through placement within the trial's timing criterion.
+Closed: the specification and interface (doc/), the design review table, the Murphi protocol model (`make model`), the full RTL with all 22 macros, frozen at 4e716e7, the outline derived from it, the testbench with eleven runs and the buffer-to-pin latency measurement, the mutant and coverage bars (coverage in CI since the freeze), the four-state run, lint, and the trial netlist within the trial's timing criterion.
 
 Open:
-- Routing, GDS and a whole `signoff run`. The back end (mk/backend.mk) has taken the design from synthesis through the clock tree, repair and global route with no overflow, +0.9 ps of setup at SS and hold met at SS and FF on estimates (runs/backend-5.rst). Detailed routing has not finished, so no routed database or GDS exists and nothing is signed off.
-- The RTL is not frozen, and coverage has not joined CI.
-- Two mutants survive although the bars are met (CI at 44e048e): a clock gate's test pin inverted on one guest's gate, and one bit of one guest's doorbell decode. We found no behaviour at the ports that either changes (the gate's enable already covers every event of its flops, and the decode only feeds an early kill and the gate enable), so no test catches them yet.
-- Three paths miss 888.9 ps by 25 to 36 ps at placement (runs/trial-1.rst).
+- Detailed routing of the frozen design, GDS and the whole `signoff run`. The rebuild at 1a83c76 reached global route with no overflow (runs/backend-7.rst); its detailed routing is running. The previous design's detailed routing was stopped in its first pass (runs/backend-6.rst). Nothing is signed off.
+- One mutant survives although the bars are met (CI at 1e09954): bit 2 of the low part of the doorbell decode (rtl/cfe_guest.sv, `doorbell_hit`) stuck at 0. It lets guests 2, 10, 18, 26, 34 and 42 be picked one cycle earlier after a doorbell. The specification fixes no cycle for that pick, and no test catches it yet.
+- At 888.9 ps the placed design misses by 37.7 ps at most (CI at 1e09954). The decoded-guest paths are gone since the freeze (runs/closure-8.rst). The buffer address of dispatch stage A, the dispatch pick loop and the `cmd_ready` fan-out are now the worst, and are left to the repair margin and the ECO rounds.
 - The ownership-write barrier is checked by the bench only. The protocol model leaves bitmap writes out, because the state space ran past five minutes.
-- Known gaps ahead of the first whole sign-off run: `axi_rlast` and `axi_rresp[0]` are inputs that nothing reads and have no `[[allow]]` entry yet, the IR check has no feed points of the specification's 50 um pitch (`power.sources`), and hold repair needed 9,860 buffers, mostly on SRAM inputs.
+- Only the reenable run catches a tail stop racing a command trap in the same cycle.
+- Hold repair adds about 9,400 buffers (after the tree to after repair, 78,019 to 87,463 cells), mostly on SRAM inputs.
 - Flat timing across a hierarchy does not apply, because the block is flat.
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls after checking its tools. It runs sign-off's function checks (lock, design, bench, mutants), the flow through placement with its checks and `signoff run --early`, the reference model's tests and the four-state run, and ends with a pass and fail tally.
+The test command is `make ci`, which `.ci/run` calls after checking its tools. It runs sign-off's function checks (lock, design, bench, mutants, coverage), the flow through placement with its checks and `signoff run --early`, the reference model's tests, the four-state run, the buffer-to-pin latency check and lint, and ends with a pass and fail tally. It took 11 minutes on a clean clone at 1e09954.
 
 | target | what it does |
 |---|---|
 | `make sim` | the bench, one Verilator build and every run of design.json |
+| `make bench-latency` | peak and traps runs, buffer read to pins at most 8 cycles |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make model` | the Murphi protocol model (Rumur, outside CI) |
 | `make flow-place`, `make flow-report` | synthesis, floorplan, power grid, scan, placement, timing at both periods |
 | `make final` | clock tree, repair, routing, GDS (back end) |
-| `make signoff` | the back end's own checks, then the whole sign-off command |
-| `make pictures` | the layout picture from the placed database |
+| `make final-888` | the routed base timed at the fast revision's 888.9 ps |
+| `make signoff` | the back end's own checks (SLVT share, utilization, port-register skew, scan flush), the latency check, the IR feed points from the routed database, then the whole sign-off command; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make pictures` | the layout pictures from the placed and routed databases |
 
 Tools the project needs: `signoff` (the sign-off command of this machine, which is the project's sign-off: only SIGNOFF PASS is signed off), OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, Python 3, and Rumur for `make model` (installed from Debian by the make target).
 
