@@ -17,6 +17,9 @@ def main():
     files = sys.argv[2:split]
     settings = sys.argv[split + 1:]
 
+    # Paths are kept relative to the checkout, so that a build folder
+    # carried to a checkout at another path keeps its stages.
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     digest = hashlib.sha256()
     lines = []
     for path in files:
@@ -24,7 +27,7 @@ def main():
             sys.exit(f"flow_stamp.py: missing input {path}")
         with open(path, "rb") as handle:
             file_hash = hashlib.sha256(handle.read()).hexdigest()
-        lines.append(f"{file_hash}  {path}")
+        lines.append(f"{file_hash}  {os.path.relpath(os.path.abspath(path), root)}")
     for setting in settings:
         lines.append(f"setting  {setting}")
     text = "\n".join(lines) + "\n"
