@@ -46,5 +46,39 @@ the synthesized and global-route netlists (22 of 22 items, 919 s at three
 jobs), and the netlist-to-RTL check passed (74 of 49,033 compare points on
 20,000 random cycles rather than proof, 690 s).
 
-Detailed routing took 38 minutes for its first pass, which ended with
-63,984 violations.
+Detailed routing
+----------------
+
+Detailed routing ran at 12 threads from 12:45. Its passes went as follows::
+
+  [INFO DRT-0195] Start 0th optimization iteration.
+  [INFO DRT-0199]   Number of violations = 63984.     (38 minutes)
+  [INFO DRT-0195] Start 1st optimization iteration.
+  [INFO DRT-0199]   Number of violations = 25350.     (55 minutes)
+  [INFO DRT-0195] Start 2nd optimization iteration.
+      Completing 50% with 24836 violations.
+      elapsed time = 00:25:13, memory = 41421.06 (MB).
+
+The router held 41 GB of the machine's 47, so a 16 GB swap file was added
+to keep it from being killed. It did not converge within the session.
+
+We read the placement of the global-route database for the cause. In bins of
+10 x 10 um, with the macros taken out of each bin's area, the cells (taps and
+repair buffers included) fill a median 41% of a bin, but 10% of the bins are
+above 64% and the densest reaches 82%, while 150 of the 420 bins are below
+10%. The picture shows the same thing: the placer's target density of 0.55
+packs the guest state and retire into the middle of the core and leaves the
+edges empty, and the tree and repair then add 27% more cells (69,351 to
+87,796) into those clusters. Global tracks are not short (25% of them used,
+none over), so we take the dense logic for the cause. The places of the
+violations were not read, because the router writes its marker report only
+every eight passes.
+
+The fix we take into the next placement is a lower target density, close to
+the 48% utilization, and cell padding, so that repair buffers land in free
+sites next to their loads. A layer adjustment that holds back more of M2 and
+M3 is the second candidate, as the global route shows M2 to M4 at 35 to 38%
+and M7 at 2%.
+
+Not run: the later router passes, fill, GDS, extraction and the whole
+sign-off command. The global-route database stays in the build folder.

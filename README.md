@@ -4,9 +4,9 @@ Linen-CFE is the guest command fetch and validation front end of a server IOMMU.
 
 The block is closed flat in ASAP7 as `linen_cfe`, with 22 SRAM macros, at 1.08 GHz (base revision). The 1.125 GHz revision is to be reached later by timing ECO rounds on the base's routed database. The RTL is frozen at commit 4e716e7, and the outline (a 285.66 x 191.16 um die) was derived from that netlist at 48% starting utilization, as the specification shows under Floorplan.
 
-![Placed linen_cfe at a47cb58: guest state orange, retire blue, lookup red, command buffers green, fetch light blue, register ring olive, trap violet, dispatch yellow; macros white, keep-out dark red](doc/layout_placed.png)
+![linen_cfe of the frozen RTL after the clock tree, repair and global route: guest state orange, retire blue, lookup red, command buffers green, fetch light blue, register ring olive, trap violet, dispatch yellow; macros white, keep-out dark red](doc/layout_placed.png)
 
-The picture is the placed database of run trial-1 (commit a47cb58), drawn by `make pictures`.
+The picture is the global-route database of run backend-7 (commit 1a83c76), drawn by `make pictures` with `PLACED_PICTURE_ODB` set to that database. No routed picture exists yet, because detailed routing has not finished.
 
 ## Targets and results
 
