@@ -4,8 +4,12 @@ set block [ord::get_db_block]
 read_constraints
 
 # FIRST PLACEMENT
-# Wirelength only, to give the chains their order.
-set density 0.55
+# Wirelength only, to give the chains their order. The target density sits
+# just above the 37% that the cells fill of the free core. At 0.55 the placer
+# packed the guest state and retire into the middle, the tree and repair
+# added 27% more cells there, and detailed routing had not converged after
+# three passes and 2.5 hours (runs/backend-7.rst).
+set density 0.45
 global_placement -density $density -skip_io
 
 # SCAN CHAINS
