@@ -56,11 +56,13 @@ Detailed routing ran at 12 threads from 12:45. Its passes went as follows::
   [INFO DRT-0195] Start 1st optimization iteration.
   [INFO DRT-0199]   Number of violations = 25350.     (55 minutes)
   [INFO DRT-0195] Start 2nd optimization iteration.
-      Completing 50% with 24836 violations.
-      elapsed time = 00:25:13, memory = 41421.06 (MB).
+  [INFO DRT-0199]   Number of violations = 24556.     (55 minutes)
+  [INFO DRT-0195] Start 3rd optimization iteration.
 
-The router held 41 GB of the machine's 47, so a 16 GB swap file was added
-to keep it from being killed. It did not converge within the session.
+The router held up to 42 GB of the machine's 47, so a 16 GB swap file was
+added to keep it from being killed. The run was stopped at the start of the
+fourth pass, after 2 hours 38 minutes, because the third had removed only
+3% of the violations and the placement had been changed (backend-8).
 
 We read the placement of the global-route database for the cause. In bins of
 10 x 10 um, with the macros taken out of each bin's area, the cells (taps and
@@ -74,11 +76,11 @@ none over), so we take the dense logic for the cause. The places of the
 violations were not read, because the router writes its marker report only
 every eight passes.
 
-The fix we take into the next placement is a lower target density, close to
-the 48% utilization, and cell padding, so that repair buffers land in free
-sites next to their loads. A layer adjustment that holds back more of M2 and
-M3 is the second candidate, as the global route shows M2 to M4 at 35 to 38%
-and M7 at 2%.
+The fix taken into the next placement (backend-8) is a lower target
+density, just above the 37% that the cells fill of the free core. Cell
+padding, and a layer adjustment that holds back more of M2 and M3 (the
+global route shows M2 to M4 at 35 to 38% and M7 at 2%), are the next
+candidates.
 
 Not run: the later router passes, fill, GDS, extraction and the whole
-sign-off command. The global-route database stays in the build folder.
+sign-off command.

@@ -15,6 +15,7 @@ closure-7,a47cb58,global placement and repair_design (48 guests),-0.2,-0.3,22.9,
 trial-1,a47cb58,global placement with setup repair (clean clone of main; CI run),-0.2,-0.3,22.9,not run,not run,11527
 backend-4,20b2838,global route (placed netlist of cf6bf4a),0.8,0.0,11.6,0,not run,13009
 backend-5,b96ded3,global route (whole flow rebuilt from synthesis by make final),0.9,0.0,12.1,0,not run,not recorded
-backend-6,b96ded3,detailed route iteration 0 (stopped after 65 min; 45,346 violations at 90% of the first pass),not run,not run,not run,0,not run,not recorded
+backend-6,b96ded3,detailed route iteration 0 (stopped after 65 min; 45346 violations at 90% of the first pass),not run,not run,not run,0,not run,not recorded
 closure-8,8fcb839,global placement and repair_design (48 guests; one-hot guest selects),-1.3,-1.3,23.2,not run,not run,11605
-backend-7,1a83c76,global route (frozen RTL rebuilt from synthesis by make final; derived outline),-1.2,-1.2,8.5,0,not run,not recorded
+backend-7,1a83c76,detailed route stopped after 3 passes (24556 violations); figures at global route (frozen RTL rebuilt from synthesis; derived outline),-1.2,-1.2,8.5,0,24556 (router; not converged),not recorded
+backend-8,5c81a3e,global route (frozen RTL placed at density 0.45; databases before placement from backend-7),2.1,0.0,14.6,0,not run,not recorded
