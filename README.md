@@ -10,7 +10,7 @@ The picture is the global-route database of run backend-8 (the flow of commit 5c
 
 ## Targets and results
 
-Nothing is signed off yet. Figures come from the back end of the frozen RTL: run backend-8 (the flow of commit 5c81a3e, placement at a target density of 0.45, on the synthesis, floorplan and scan databases of backend-7 at 1a83c76), run backend-7 (the whole flow from synthesis at 1a83c76), the sign-off groups run on backend-7's global-route database, and the CI run of a clean clone at cb4e6cf, unless the row says otherwise. SRAM timing rests on typical-only Liberty with a 10% derate, so every timing figure is an estimate.
+Nothing is signed off yet. Figures come from the back end of the frozen RTL: run backend-8 (the flow of commit 5c81a3e, placement at a target density of 0.45, on the synthesis, floorplan and scan databases of backend-7 at 1a83c76), run backend-7 (the whole flow from synthesis at 1a83c76), the sign-off groups run on backend-7's global-route database, and the CI run of a clean clone at 5c81a3e, unless the row says otherwise. SRAM timing rests on typical-only Liberty with a 10% derate, so every timing figure is an estimate.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -18,12 +18,12 @@ Nothing is signed off yet. Figures come from the back end of the frozen RTL: run
 | hold after global route | no negative slack at SS and FF | +17.1 ps SS, +14.6 ps FF (estimates) | backend-8 | open until routed and signed off |
 | global route overflow | none | none (25.8% of resources used) | backend-8 | met |
 | detailed routing | no violation | not converged: 24,556 violations after three passes (density 0.55) | backend-7 | open |
-| same design against the final clock, placed | reported | -37.7 ps at 888.9 ps (-1.8 ps at 925.9 ps, density 0.55) | CI flow at cb4e6cf | for the ECO rounds |
-| peak throughput, lanes on different banks | 2,000 commands a kcycle | 2,000 | bench, CI at cb4e6cf | met |
-| throughput with every pair on one bank | 1,000 commands a kcycle | 1,000 | bench, CI at cb4e6cf | met |
-| buffer read to pins, no conflicts | 8 cycles | 6 validated, 8 trapped (every command without a bank conflict, ownership write or back-pressure) | `make bench-latency`, CI at cb4e6cf | met in simulation |
-| mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | CI at cb4e6cf | met, 1 survivor open |
-| coverage | 90% lines and branches | 99.2% of lines, 98.2% of branches | CI at cb4e6cf | met |
+| same design against the final clock, placed | reported | -37.1 ps at 888.9 ps, TNS -1,895.9 ps (-1.2 ps at 925.9 ps) | CI flow at 5c81a3e | for the ECO rounds |
+| peak throughput, lanes on different banks | 2,000 commands a kcycle | 2,000 | bench, CI at 5c81a3e | met |
+| throughput with every pair on one bank | 1,000 commands a kcycle | 1,000 | bench, CI at 5c81a3e | met |
+| buffer read to pins, no conflicts | 8 cycles | 6 validated, 8 trapped (every command without a bank conflict, ownership write or back-pressure) | `make bench-latency`, CI at 5c81a3e | met in simulation |
+| mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | CI at 5c81a3e | met, 1 survivor open |
+| coverage | 90% lines and branches | 99.2% of lines, 98.2% of branches | CI at 5c81a3e | met |
 | gate-level bench, netlist against RTL, equivalence, structure, crossings | pass | pass (gatesim on the synthesized and global-route netlists) | sign-off groups on backend-7's global-route database | met before routing |
 | cells | about 50,000 (ceiling 100,000) | 69,351 synthesized, 88,646 after global route | backend-8 | over the plan, see below |
 | SLVT share | 35% cap, 25% in the base | 14.3% of cells | backend-8 | met so far |
@@ -39,8 +39,8 @@ Closed: the specification and interface (doc/), the design review table, the Mur
 
 Open:
 - Detailed routing of the frozen design, GDS and the whole `signoff run`. With the placer's target density at 0.55 the router had 24,556 violations left after three passes and 2 hours 38 minutes, and was stopped (runs/backend-7.rst). The placement was then spread (target density 0.45), which lowered the densest clusters and improved timing at global route (runs/backend-8.rst). Its detailed routing was started and had not finished when this was written. Nothing is signed off, and no `signoff/pending` list exists yet, because the whole run has not been made.
-- One mutant survives although the bars are met (CI at cb4e6cf): bit 2 of the low part of the doorbell decode (rtl/cfe_guest.sv, `doorbell_hit`) stuck at 0. It lets guests 2, 10, 18, 26, 34 and 42 be picked one cycle earlier after a doorbell. The specification fixes no cycle for that pick, and no test catches it yet.
-- At 888.9 ps the placed design misses by 37.7 ps at most (CI at cb4e6cf, placement at density 0.55). The decoded-guest paths are gone since the freeze (runs/closure-8.rst). The buffer address of dispatch stage A, the dispatch pick loop and the `cmd_ready` fan-out are now the worst, and are left to the repair margin and the ECO rounds.
+- One mutant survives although the bars are met (CI at 5c81a3e): bit 2 of the low part of the doorbell decode (rtl/cfe_guest.sv, `doorbell_hit`) stuck at 0. It lets guests 2, 10, 18, 26, 34 and 42 be picked one cycle earlier after a doorbell. The specification fixes no cycle for that pick, and no test catches it yet.
+- At 888.9 ps the placed design misses by 37.1 ps at most (CI at 5c81a3e). The decoded-guest paths are gone since the freeze (runs/closure-8.rst). The buffer address of dispatch stage A, the dispatch pick loop and the `cmd_ready` fan-out are now the worst, and are left to the repair margin and the ECO rounds.
 - The ownership-write barrier is checked by the bench only. The protocol model leaves bitmap writes out, because the state space ran past five minutes.
 - Only the reenable run catches a tail stop racing a command trap in the same cycle.
 - Hold repair adds about 10,000 buffers (after the tree to after repair, 78,175 to 88,316 cells in backend-8), mostly on SRAM inputs.
@@ -49,7 +49,7 @@ Open:
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls after checking its tools. It runs sign-off's function checks (lock, design, bench, mutants, coverage), the flow through placement with its checks and `signoff run --early`, the reference model's tests, the four-state run, the buffer-to-pin latency check and lint, and ends with a pass and fail tally. It took 11 minutes on a clean clone at 1e09954, and 15.5 minutes at cb4e6cf while a detailed route shared the machine.
+The test command is `make ci`, which `.ci/run` calls after checking its tools. It runs sign-off's function checks (lock, design, bench, mutants, coverage), the flow through placement with its checks and `signoff run --early`, the reference model's tests, the four-state run, the buffer-to-pin latency check and lint, and ends with a pass and fail tally. It took 11 minutes on a clean clone at 1e09954, and 15 minutes at 5c81a3e while a detailed route shared the machine.
 
 | target | what it does |
 |---|---|
