@@ -50,5 +50,18 @@ finds room for its buffers beside their loads and ends 20 ps better. M2
 carries more of the longer wiring (41.1% against 34.9% of its tracks), and
 M7 stays almost empty (1.0%).
 
-The detailed route of this database was started at 8 threads. Its outcome
-is given below when known.
+The detailed route of this database was started at 8 threads. Its first
+pass had not ended when the session stopped, so no routed database comes
+from it. At the same points of the first pass it counted fewer violations
+than backend-7, which ran at 12 threads::
+
+  backend-7, 60%:  Completing 60% with 32890 violations.
+  backend-8, 60%:  Completing 60% with 26295 violations.
+  backend-7, 90%:  Completing 90% with 44185 violations.
+  backend-8, 90%:  Completing 90% with 34544 violations.
+
+The router held 33 GB at 90% of the first pass (backend-7: 34 GB). The
+global-route database and the stage stamps stay in the build folder, so the
+next ``make final`` starts at detailed routing.
+
+Not run: the router's later passes, fill, GDS and sign-off.

@@ -38,7 +38,7 @@ The guest count was set to 48, the lowest the specification allows, because the 
 Closed: the specification and interface (doc/), the design review table, the Murphi protocol model (`make model`), the full RTL with all 22 macros, frozen at 4e716e7, the outline derived from it, the testbench with eleven runs and the buffer-to-pin latency measurement, the mutant and coverage bars (coverage in CI since the freeze), the four-state run, lint, and the trial netlist within the trial's timing criterion.
 
 Open:
-- Detailed routing of the frozen design, GDS and the whole `signoff run`. With the placer's target density at 0.55 the router had 24,556 violations left after three passes and 2 hours 38 minutes, and was stopped (runs/backend-7.rst). The placement was then spread (target density 0.45), which lowered the densest clusters and improved timing at global route (runs/backend-8.rst). Its detailed routing was started and had not finished when this was written. Nothing is signed off, and no `signoff/pending` list exists yet, because the whole run has not been made.
+- Detailed routing of the frozen design, GDS and the whole `signoff run`. With the placer's target density at 0.55 the router had 24,556 violations left after three passes and 2 hours 38 minutes, and was stopped (runs/backend-7.rst). The placement was then spread (target density 0.45), which lowered the densest clusters and improved timing at global route (runs/backend-8.rst). Its detailed routing counted about 22% fewer violations than backend-7 at 90% of the first pass, and had not finished that pass when the session stopped. Nothing is signed off, and no `signoff/pending` list exists yet, because the whole run has not been made.
 - One mutant survives although the bars are met (CI at 5c81a3e): bit 2 of the low part of the doorbell decode (rtl/cfe_guest.sv, `doorbell_hit`) stuck at 0. It lets guests 2, 10, 18, 26, 34 and 42 be picked one cycle earlier after a doorbell. The specification fixes no cycle for that pick, and no test catches it yet.
 - At 888.9 ps the placed design misses by 37.1 ps at most (CI at 5c81a3e). The decoded-guest paths are gone since the freeze (runs/closure-8.rst). The buffer address of dispatch stage A, the dispatch pick loop and the `cmd_ready` fan-out are now the worst, and are left to the repair margin and the ECO rounds.
 - The ownership-write barrier is checked by the bench only. The protocol model leaves bitmap writes out, because the state space ran past five minutes.
