@@ -11,8 +11,16 @@ set_dont_use $backend_dont_use
 # by one or two tracks on M2, M4 and M6 while the layers were 4 to 45% used,
 # and the router spent its extra rounds taking the rule off clock nets one
 # at a time. 15% leaves those gcells enough.
+# With 15% on every layer, M2 took 41% of its tracks and M7 1%, and the
+# detailed router's first pass left 51,194 violations, two in five of them
+# on M2 where the M1 pins are reached (runs/backend-8.rst). Holding back half
+# of M2, 40% of M3 and 20% of M4 moved a third of the M2 wiring up to M5 to
+# M7 on the same database, with no overflow (runs/backend-9.rst).
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.15
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5-M7 0.10
 
 # GLOBAL ROUTE
 # Without -allow_congestion the router stops on overflow, so no database with
@@ -28,7 +36,10 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/9_grout
 set_dont_use $backend_dont_use
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 15.0 -setup_margin 0 -verbose
+set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_groute_congestion_incremental.rpt

@@ -49,7 +49,19 @@ repair_timing -setup -setup_margin $setup_margin -max_iterations $::env(REPAIR_M
 # at every corner, port inputs whose minimum delay of 0 counts from the mean
 # arrival, and paths between gated branches. Hold buffers may not take setup
 # slack on paths that still pass.
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+# An SRAM data input misses by up to 72 ps at FF after the tree. With BUFx2
+# alone the repair put in 6,368 buffers, 1,500 of them in a 20 um square at
+# the trap RAM's pin edge, which the cells then filled to 100%, and the first
+# detailed-route pass left 51,194 violations, mostly on M2
+# (runs/backend-8.rst). The kit's HB delay cells, barred everywhere else by
+# the platform's *xp* rule, are freed for hold repair alone. They cut the
+# hold buffers to 2,722, but with no setup margin one HB4xp67 (87 ps at SS)
+# went in front of a guest flop whose other loads lie on the fetch pick, and
+# setup at SS fell from +24.9 to +1.4 ps. Hold buffers keep 20 ps of setup.
+set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin 20.0 -verbose
+set_dont_use $hold_cells
 
 # SLVT BUDGET
 # repair_timing swaps Vt without a limit. The base revision keeps SLVT under

@@ -3,7 +3,7 @@ BACKEND_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 BACKEND_DIR ?= $(BACKEND_ROOT)/build/backend
 BACKEND_PLACED ?= $(BACKEND_ROOT)/build/flow/6_place.odb
-BACKEND_THREADS ?= 4
+BACKEND_THREADS ?= 8
 
 # Setup repair after the tree. The iteration limit does not bound the
 # stage: at -855 ps the log passed 1,500 iterations in 25 minutes with the

@@ -50,18 +50,35 @@ finds room for its buffers beside their loads and ends 20 ps better. M2
 carries more of the longer wiring (41.1% against 34.9% of its tracks), and
 M7 stays almost empty (1.0%).
 
-The detailed route of this database was started at 8 threads. Its first
-pass had not ended when the session stopped, so no routed database comes
-from it. At the same points of the first pass it counted fewer violations
-than backend-7, which ran at 12 threads::
+The detailed route of this database was started at 8 threads (flow of
+commit 5c81a3e, ``make final BACKEND_THREADS=8``). Its first pass ended
+after 54 minutes at 34 GB (peak 35.7 GB) with 51,194 violations, against
+63,984 for backend-7; the session stopped during the second pass, so no
+routed database comes from it. The router's lines::
 
-  backend-7, 60%:  Completing 60% with 32890 violations.
-  backend-8, 60%:  Completing 60% with 26295 violations.
-  backend-7, 90%:  Completing 90% with 44185 violations.
-  backend-8, 90%:  Completing 90% with 34544 violations.
+  Completing 60% with 26295 violations.
+  Completing 90% with 34544 violations.
+  Completing 100% with 42991 violations.
+  [INFO DRT-0199]   Number of violations = 51194.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+  EOL                  0   2826      0    917      0    566      0     72
+  Metal Spacing      198   1617      0   2489      0   1585      0    279
+  Recheck             26   4222      0   2894      0    864      0    166
+  Short                0   6780    378   2284     41   1525     76    326
+  eolKeepOut           0  12678      0   3145      0   2965      0    390
 
-The router held 33 GB at 90% of the first pass (backend-7: 34 GB). The
-global-route database and the stage stamps stay in the build folder, so the
-next ``make final`` starts at detailed routing.
+Two in five of the violations lie on M2, where the cells' M1 pins are
+reached. Counted in 5 x 5 um bins on the global-route database, the
+densest cells sit in a 20 um square beside the trap RAM's pin edge
+(x 35 to 55 um, y 70 to 90 um), at 96 to 101% cell area per bin, with up to
+615 signal pins per bin against a mean of 234. Of the cells there, 1,581
+are BUFx2, most of them hold buffers (773 named in the trap unit, 411 at
+the RAM and 319 at the top). Before repair, the fast corner's worst hold
+misses are SRAM data inputs (-71.8 ps at a command buffer bank, -69.1 ps at
+the trap RAM), and hold repair put in 6,368 buffers, all BUFx2 or larger,
+since the platform's *xp* rule bars the kit's HB delay cells.
+
+The next run (backend-9) frees the HB delay cells for hold repair alone and
+holds back more of M2 and M3 in global routing.
 
 Not run: the router's later passes, fill, GDS and sign-off.
