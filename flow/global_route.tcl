@@ -22,6 +22,31 @@ set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5-M7 0.10
 
+# CLOCK RULES
+# The tree builder gives the first nets of every tree a double-spacing rule,
+# and each clock gate's output starts a tree of its own: about 1,100 nets,
+# most of them with two loads. Forty of the guests' tail-clock gates and
+# their first buffers sit within 22 x 8 um (x 198 to 220 um, y 73 to 81 um),
+# and 116 of the 117 violations that the detailed router had left after its
+# eighth pass lay there, 67 of them on those nets (runs/backend-9.rst). Only
+# the core_clk and rr_clk trees ahead of the gates keep the rule; a net
+# behind a gate carries its module path in its name.
+set block [ord::get_db_block]
+set unruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [string first "u_" [$net getName]] >= 0} {
+    $net setNonDefaultRule NULL
+    incr unruled
+  }
+}
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    incr ruled
+  }
+}
+puts "global_route: double spacing taken off $unruled gated clock nets, kept on $ruled"
+
 # GLOBAL ROUTE
 # Without -allow_congestion the router stops on overflow, so no database with
 # overflow reaches detailed routing.

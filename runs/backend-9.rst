@@ -87,6 +87,45 @@ Detailed route at 8 threads::
   [INFO DRT-0199]   Number of violations = 5187.    (pass 1, 54 min)
   [INFO DRT-0199]   Number of violations = 3736.    (pass 2, 39 min)
   [INFO DRT-0199]   Number of violations = 482.     (pass 3, 27 min)
+  [INFO DRT-0199]   Number of violations = 293.     (pass 4)
+  [INFO DRT-0199]   Number of violations = 162.     (pass 5)
+  [INFO DRT-0199]   Number of violations = 160.     (pass 6)
+  [INFO DRT-0199]   Number of violations = 117.     (pass 7)
+  [INFO DRT-0199]   Number of violations = 117.     (pass 8)
 
 against backend-8's 51,194 after the first pass, and backend-7's 63,984,
-25,350 and 24,556 after three. Peak memory 39.2 GB.
+25,350 and 24,556 after three. Peak memory 39.2 GB. Passes 4 to 8 took 10
+to 15 minutes each.
+
+The router's report after pass 8 (``10_route_drc.rpt-8.rpt``) lists 117
+violations: 36 metal spacing, 36 end-of-line keep-out, 29 shorts, 8
+end-of-line spacing, 6 cut spacing and 2 cut shorts, on M2 (41), M3 (38), M4
+(29), M5 (1) and the vias V2 to V4 (8). 116 of them lie in one spot of
+22 x 8 um (x 198 to 220 um, y 70 to 80 um), and 67 name a clock net, mostly
+the first nets of the guests' gated tail-clock trees, for example::
+
+  violation type: Metal Spacing
+    srcs: net:u_guest/_13346_ net:clknet_0_u_guest\/g_guest\[30\].tail_clock
+    bbox = (207.0900, 76.5040) - (207.1080, 76.5410) on Layer M3
+
+In the global-route database the first buffers (BUFx12f) of 40 of the 48
+guests' tail-clock trees stand in that spot, each driving a net of two
+loads under the tree builder's double-spacing rule (``CTS_NDR_*``). The
+tree builder gave that rule to 1,059 nets: the first nets of every tree,
+and each clock gate's output starts a tree of its own.
+
+The run was still in its ninth pass, with 117 violations, when the
+session's runs had to stop, so it wrote no routed database.
+
+The change was judged at global route on this run's repaired database, in
+a scratch folder with the committed stage script: 1,028 nets lost the rule
+and 31 kept it; no overflow (29.28% of resources used), setup +0.2 ps at SS,
+hold +18.0 ps at SS and +12.1 ps at FF, 84,290 cells, 15.04% SLVT. The
+project's clock check then reads 65.7 ps of worst clock slew (109.3 ps
+with the rule) and the port register ``u_fetch/r_data_q[7]`` 48.5 ps before
+the mean at SS (46.6 ps with the rule; the limit is 46.3 ps).
+
+Next run (backend-10): global route takes the
+double-spacing rule off the clock nets behind the gates (1,028 nets) and
+keeps it on the 31 nets of the core_clk and rr_clk trees; detailed routing
+stops after ten passes, so that a database is written whatever is left.

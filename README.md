@@ -6,27 +6,31 @@ The block is closed flat in ASAP7 as `linen_cfe`, with 22 SRAM macros, at 1.08 G
 
 ![linen_cfe of the frozen RTL after the clock tree, repair and global route: guest state orange, retire blue, lookup red, command buffers green, fetch light blue, register ring olive, trap violet, dispatch yellow; macros white, keep-out dark red](doc/layout_placed.png)
 
-The picture is the global-route database of run backend-8 (the flow of commit 5c81a3e on the frozen RTL), drawn by `make pictures` with `PLACED_PICTURE_ODB` set to that database. No routed picture exists yet, because detailed routing has not finished.
+The picture is the global-route database of run backend-9 (the flow of commit 3c5c8c8 on the frozen RTL), drawn by `make pictures` with `PLACED_PICTURE_ODB` set to that database. No routed picture exists yet, because detailed routing has not finished.
 
 ## Targets and results
 
-Nothing is signed off yet. Figures come from the back end of the frozen RTL: run backend-8 (the flow of commit 5c81a3e, placement at a target density of 0.45, on the synthesis, floorplan and scan databases of backend-7 at 1a83c76), run backend-7 (the whole flow from synthesis at 1a83c76), the sign-off groups run on backend-7's global-route database, and the CI run of a clean clone at 5c81a3e, unless the row says otherwise. SRAM timing rests on typical-only Liberty with a 10% derate, so every timing figure is an estimate.
+Nothing is signed off yet. Figures come from the back end of the frozen RTL: run backend-9 (the flow of commit 3c5c8c8, hold repair with the kit's delay cells and M2 and M3 held back in global route, on backend-8's databases up to the clock tree), the sign-off groups run on backend-9's global-route database (`signoff run --early` for the constraint checks, and the rest with that database in place of the final one), runs backend-8 and backend-7 where named, and the CI run of a clean clone at 467ccfd, unless the row says otherwise. SRAM timing rests on typical-only Liberty with a 10% derate, so every timing figure is an estimate.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core_clk base, setup at SS after global route | no negative slack at 925.9 ps | +2.1 ps (estimate) | backend-8 | open until routed and signed off |
-| hold after global route | no negative slack at SS and FF | +17.1 ps SS, +14.6 ps FF (estimates) | backend-8 | open until routed and signed off |
-| global route overflow | none | none (25.8% of resources used) | backend-8 | met |
-| detailed routing | no violation | not converged: 24,556 violations after three passes (density 0.55) | backend-7 | open |
-| same design against the final clock, placed | reported | -37.1 ps at 888.9 ps, TNS -1,895.9 ps (-1.2 ps at 925.9 ps) | CI flow at 5c81a3e | for the ECO rounds |
-| peak throughput, lanes on different banks | 2,000 commands a kcycle | 2,000 | bench, CI at 5c81a3e | met |
-| throughput with every pair on one bank | 1,000 commands a kcycle | 1,000 | bench, CI at 5c81a3e | met |
-| buffer read to pins, no conflicts | 8 cycles | 6 validated, 8 trapped (every command without a bank conflict, ownership write or back-pressure) | `make bench-latency`, CI at 5c81a3e | met in simulation |
-| mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | CI at 5c81a3e | met, 1 survivor open |
-| coverage | 90% lines and branches | 99.2% of lines, 98.2% of branches | CI at 5c81a3e | met |
-| gate-level bench, netlist against RTL, equivalence, structure, crossings | pass | pass (gatesim on the synthesized and global-route netlists) | sign-off groups on backend-7's global-route database | met before routing |
-| cells | about 50,000 (ceiling 100,000) | 69,351 synthesized, 88,646 after global route | backend-8 | over the plan, see below |
-| SLVT share | 35% cap, 25% in the base | 14.3% of cells | backend-8 | met so far |
+| core_clk base, setup at SS after global route | no negative slack at 925.9 ps | +0.0 ps (estimate; +36.7 ps after repair) | backend-9 | open until routed and signed off |
+| hold after global route | no negative slack at SS and FF | +14.6 ps SS, +9.2 ps FF (estimates) | backend-9 | open until routed and signed off |
+| global route overflow | none | none (M2 held back 50%, M3 40%; 29.4% of the remaining resources used) | backend-9 | met |
+| detailed routing | no violation | not converged: 31,257 after the first pass, then 5,187, 3,736, 482, 293, 162, 160, 117 and 117 after eight passes (about 4 hours); 116 of the last 117 in one 22 x 8 um spot of gated clock nets | backend-9 | open |
+| port registers near the mean clock arrival | 5% of the period (46.3 ps) | 46.6 ps at SS on global-route estimates (`u_fetch/r_data_q[7]`) | backend-9, scripts/check_clock.py | open (0.3 ps over, before extraction) |
+| clock slew at the registers | 60 ps at typical | 109.3 ps at SS and FF on 28 registers of two guests' gated branches (global-route estimates; 23 ps on placement estimates) | backend-9, scripts/check_clock.py | open until extracted |
+| same design against the final clock, placed | reported | -37.1 ps at 888.9 ps, TNS -1,895.9 ps (-1.2 ps at 925.9 ps) | CI flow at 467ccfd | for the ECO rounds |
+| peak throughput, lanes on different banks | 2,000 commands a kcycle | 2,000 | bench, CI at 467ccfd | met |
+| throughput with every pair on one bank | 1,000 commands a kcycle | 1,000 | bench, CI at 467ccfd | met |
+| buffer read to pins, no conflicts | 8 cycles | 6 validated, 8 trapped (every command without a bank conflict, ownership write or back-pressure) | `make bench-latency`, CI at 467ccfd | met in simulation |
+| mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | CI at 467ccfd | met, 1 survivor open |
+| coverage | 90% lines and branches | 99.2% of lines, 98.2% of branches | CI at 467ccfd | met |
+| gate-level bench, netlist against RTL, equivalence, structure, crossings, macros, placement | pass | pass (gatesim 22 of 22 on the synthesized and global-route netlists; rtl with 74 of 49,033 compare points on 20,000 random cycles, not proof) | sign-off groups on backend-9's global-route database | met before routing |
+| SDC, constrained paths, exceptions | pass | pass | `signoff run --early` on backend-9's global-route database | met before routing |
+| scan chain flush | every chain shifts | pass on the global-route netlist | scripts/scan_flush.py, backend-9 | met before routing |
+| cells | about 50,000 (ceiling 100,000) | 69,351 synthesized, 84,281 after global route | backend-9 | over the plan, see below |
+| SLVT share | 35% cap, 25% in the base | 15.0% of cells | backend-9 | met so far |
 | utilization at start | 48% | 47.7% over the core without the keep-out | backend-7 floorplan | met |
 | static IR drop | 2% per rail | not run | | open |
 | DRC, LVS, antennas | kit deck clean | not run | | open |
@@ -38,18 +42,19 @@ The guest count was set to 48, the lowest the specification allows, because the 
 Closed: the specification and interface (doc/), the design review table, the Murphi protocol model (`make model`), the full RTL with all 22 macros, frozen at 4e716e7, the outline derived from it, the testbench with eleven runs and the buffer-to-pin latency measurement, the mutant and coverage bars (coverage in CI since the freeze), the four-state run, lint, and the trial netlist within the trial's timing criterion.
 
 Open:
-- Detailed routing of the frozen design, GDS and the whole `signoff run`. With the placer's target density at 0.55 the router had 24,556 violations left after three passes and 2 hours 38 minutes, and was stopped (runs/backend-7.rst). The placement was then spread (target density 0.45), which lowered the densest clusters and improved timing at global route (runs/backend-8.rst). Its detailed routing counted about 22% fewer violations than backend-7 at 90% of the first pass, and had not finished that pass when the session stopped. Nothing is signed off, and no `signoff/pending` list exists yet, because the whole run has not been made.
-- One mutant survives although the bars are met (CI at 5c81a3e): bit 2 of the low part of the doorbell decode (rtl/cfe_guest.sv, `doorbell_hit`) stuck at 0. It lets guests 2, 10, 18, 26, 34 and 42 be picked one cycle earlier after a doorbell. The specification fixes no cycle for that pick, and no test catches it yet.
-- At 888.9 ps the placed design misses by 37.1 ps at most (CI at 5c81a3e). The decoded-guest paths are gone since the freeze (runs/closure-8.rst). The buffer address of dispatch stage A, the dispatch pick loop and the `cmd_ready` fan-out are now the worst, and are left to the repair margin and the ECO rounds.
+- Detailed routing of the frozen design, GDS and the whole `signoff run`. Backend-9 (runs/backend-9.rst) freed the kit's HB delay cells for hold repair, which took the hold buffers from 6,368 to 828 and emptied the cluster at the trap RAM's pins, and held back half of M2 and 40% of M3 in global route. Its detailed route went from 31,257 violations after the first pass to 117 after eight passes in about four hours, but had not converged when the session's runs had to stop, so no routed database, GDS or `signoff/pending` list exists yet. Backend-8 (density 0.45, no delay cells) had 51,194 after its first pass, and backend-7 (density 0.55) stalled at 24,556 after three. The router's report after pass 8 puts 116 of the 117 in one spot of 22 x 8 um, where the first buffers of 40 guests' gated tail-clock trees stand, each net under the tree builder's double-spacing rule. The flow now takes that rule off the 1,028 clock nets behind the gates before global route (judged at global route: no overflow, +0.2 ps SS, hold +18.0/+12.1 ps) and stops detailed routing after ten passes so that a database is always written; that route has not been run.
+- One mutant survives although the bars are met (CI at 467ccfd): bit 2 of the low part of the doorbell decode (rtl/cfe_guest.sv, `doorbell_hit`) stuck at 0. It lets guests 2, 10, 18, 26, 34 and 42 be picked one cycle earlier after a doorbell. The specification fixes no cycle for that pick, and no test catches it yet.
+- At 888.9 ps the placed design misses by 37.1 ps at most (CI at 467ccfd). The decoded-guest paths are gone since the freeze (runs/closure-8.rst). The buffer address of dispatch stage A, the dispatch pick loop and the `cmd_ready` fan-out are now the worst, and are left to the repair margin and the ECO rounds.
 - The ownership-write barrier is checked by the bench only. The protocol model leaves bitmap writes out, because the state space ran past five minutes.
 - Only the reenable run catches a tail stop racing a command trap in the same cycle.
-- Hold repair adds about 10,000 buffers (after the tree to after repair, 78,175 to 88,316 cells in backend-8), mostly on SRAM inputs.
-- Repair after the tree reaches +24.9 ps at SS against a target margin of 37 ps, so the base does not yet carry the margin for 888.9 ps on every path.
+- Hold repair now adds 828 buffers, most of them delay cells on SRAM data inputs (backend-9; 6,368 BUFx2 and larger in backend-8). Hold buffers keep 20 ps of setup, since one 87 ps delay cell in front of a guest flop once took setup at SS to +1.4 ps.
+- Repair after the tree reaches +36.7 ps at SS against a target margin of 37 ps, but global route's wires take it to +0.0 ps, so the base does not yet carry the margin for 888.9 ps on every path.
+- On the global-route estimates, one port register (`u_fetch/r_data_q[7]`) sits 0.3 ps beyond its 46.3 ps window (2.2 ps once the gated nets lose the double-spacing rule), and 28 registers of the gated branches of guests 2 and 5 read 109 ps of clock slew (23 ps on placement estimates; 65.7 ps at worst without the rule). Both wait for the final extraction.
 - Flat timing across a hierarchy does not apply, because the block is flat.
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls after checking its tools. It runs sign-off's function checks (lock, design, bench, mutants, coverage), the flow through placement with its checks and `signoff run --early`, the reference model's tests, the four-state run, the buffer-to-pin latency check and lint, and ends with a pass and fail tally. It took 11 minutes on a clean clone at 1e09954, and 15 minutes at 5c81a3e while a detailed route shared the machine.
+The test command is `make ci`, which `.ci/run` calls after checking its tools. It runs sign-off's function checks (lock, design, bench, mutants, coverage), the flow through placement with its checks and `signoff run --early`, the reference model's tests, the four-state run, the buffer-to-pin latency check and lint, and ends with a pass and fail tally. It took 11 minutes on a clean clone at 1e09954, and 12 minutes at 467ccfd (6 passed, 0 failed) while a detailed route shared the machine.
 
 | target | what it does |
 |---|---|
