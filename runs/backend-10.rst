@@ -1,0 +1,104 @@
+backend-10: gated clock nets without the double-spacing rule
+=============================================================
+
+Backend-9's repaired database (commit 3c5c8c8's tree and repair) was taken
+through global route with the stage script of commit ad6b60c, which takes
+the tree builder's double-spacing rule off the 1,028 clock nets behind the
+clock gates and keeps it on the 31 nets of the core_clk and rr_clk trees,
+and then through detailed routing, capped at ten passes, at 8 threads
+(``make final``). Global route ran in a scratch folder with the committed
+script and the same input and thread count; its database was put in the
+build folder under the stamp that ``scripts/flow_stamp.py`` writes for
+those inputs, so ``make final`` began at detailed routing.
+
+Global route (estimates, SRAM views typical only; ps at 925.9 ps):
+
+==================  ==============  ==============
+figure              backend-9       backend-10
+==================  ==============  ==============
+setup SS            +0.0            +0.2
+hold SS             +14.6           +18.0
+hold FF             +9.2            +12.1
+cells               84,281          84,290
+SLVT share          15.02%          15.04%
+usage               29.42%          29.28%
+M6 demand           347,619         325,383
+overflow            none            none
+worst clock slew    109.3           65.7
+port register       46.6 before     48.5 before
+==================  ==============  ==============
+
+The last two rows are scripts/check_clock.py on the global-route clock
+facts; the port-register limit is 46.3 ps.
+
+Detailed route, 49 minutes in all, peak 36.2 GB::
+
+  0th optimization iteration       25459   (15 min)
+  1st optimization iteration        3698   (18 min)
+  2nd optimization iteration        2554   (9 min)
+  3rd optimization iteration          89
+  4th guides tiles iteration           3
+  5th guides tiles iteration           3
+  6th stubborn tiles iteration         1
+  7th guides tiles iteration           1
+  8th stubborn tiles iteration         1
+  10th guides tiles iteration          1
+  route: 1 violations left
+  [INFO ANT-0002] Found 0 net violations.
+  [INFO ANT-0001] Found 0 pin violations.
+
+against 31,257 for backend-9 and 51,194 for backend-8 after their first
+passes; backend-9 needed four and a half hours to reach 117. The one
+violation left::
+
+  violation type: Metal Spacing
+    srcs: inst:u_ringtab/u_ram/u_macro net:u_trap/ram_read_data\[0\]
+    bbox = (34.2940, 58.7040) - (34.3300, 58.7520) on Layer M4
+
+It lies where the ring-table RAM (y 11.904 to 58.704 um) and the trap RAM
+(y 58.704 to 105.504 um) abut on the west edge: the trap RAM's lowest read
+data pin on M4 is wired within the spacing rule of the ring-table RAM's
+corner. The floorplan stacks the two without a gap. Not repaired here.
+
+The first pass's table::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+  CutSpcTbl            0      0      0      0    305      0    265      0
+  EOL                  0   1179      0    178      0    202      0     29
+  Metal Spacing      193    596      0    435      0    427      0     56
+  Recheck             31   4294      0   2794      0    901      0    315
+  Short                0   2120     93    561     19    598     39    249
+  eolKeepOut           0   7014      0    657      0   1225      0    147
+
+Finish stage (fill, GDS, one extraction read at both corners; the flow's
+own timing, not sign-off's)::
+
+  slow setup_wns -95.8
+  slow setup_tns -6699.1
+  slow hold_wns 0.6
+  fast setup_wns 182.9
+  fast hold_wns 2.6
+  cells 84290 lvt 71611 slvt 12679 slvt_share 15.04%
+
+The worst setup paths at SS::
+
+  Startpoint: u_guest/status_select[28]   Endpoint: u_guest/status_word[6]        -95.8
+  Startpoint: u_guest/status_select[28]   Endpoint: u_guest/status_word[9]        -81.1
+  Startpoint: u_guest/status_select[28]   Endpoint: u_guest/pointers_word[45]     -67.0
+  Startpoint: u_guest/g_guest[47].guest_rst_n  Endpoint: u_guest/g_guest[0].size_q[2]  -52.2
+
+Global route had estimated +0.2 ps at SS; these paths have not been read
+in full yet.
+
+The project's checks on the final views::
+
+  check_cells: 84290 cells, 71611 LVT, 12679 SLVT, SLVT share 15.04% (limit 25%)
+  check_cells: core 53582 um2, keep-out 1929 um2, cells and macros 27030 um2, utilization 52.3% (limit 70%)
+  check_cells: PASS
+  check_clock: core_clk slow: 14996 registers, insertion mean 382.8 ps, min 326.6, max 446.1, skew 119.6, worst clock slew 66.3 ps
+  check_clock: FAIL core_clk slow: port register u_fetch/r_data_q\[7\]$_DFF_P_ -56.3 ps from the mean
+
+GDS: build/backend/final.gds, 143 MB. The routed picture is
+doc/layout_routed.png. Not run: the scan flush on the final netlist,
+``make signoff`` and the whole ``signoff run``, ``make final-888``; the
+session's runs had to stop first.

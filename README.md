@@ -6,20 +6,24 @@ The block is closed flat in ASAP7 as `linen_cfe`, with 22 SRAM macros, at 1.08 G
 
 ![linen_cfe of the frozen RTL after the clock tree, repair and global route: guest state orange, retire blue, lookup red, command buffers green, fetch light blue, register ring olive, trap violet, dispatch yellow; macros white, keep-out dark red](doc/layout_placed.png)
 
-The picture is the global-route database of run backend-9 (the flow of commit 3c5c8c8 on the frozen RTL), drawn by `make pictures` with `PLACED_PICTURE_ODB` set to that database. No routed picture exists yet, because detailed routing has not finished.
+The first picture is the global-route database of run backend-9 (the flow of commit 3c5c8c8 on the frozen RTL), drawn by `make pictures` with `PLACED_PICTURE_ODB` set to that database. The routed database of run backend-10 (commit ad6b60c's flow; fill drawn dimmed) follows, drawn by `make pictures`:
+
+![linen_cfe of the frozen RTL after detailed routing and fill, same colours](doc/layout_routed.png)
 
 ## Targets and results
 
-Nothing is signed off yet. Figures come from the back end of the frozen RTL: run backend-9 (the flow of commit 3c5c8c8, hold repair with the kit's delay cells and M2 and M3 held back in global route, on backend-8's databases up to the clock tree), the sign-off groups run on backend-9's global-route database (`signoff run --early` for the constraint checks, and the rest with that database in place of the final one), runs backend-8 and backend-7 where named, and the CI run of a clean clone at 467ccfd, unless the row says otherwise. SRAM timing rests on typical-only Liberty with a 10% derate, so every timing figure is an estimate.
+Nothing is signed off yet. Figures come from the back end of the frozen RTL: run backend-10 for the routed rows (the flow of commit ad6b60c on backend-9's repaired database; the finish stage's own timing on one extraction read at both corners), run backend-9 (the flow of commit 3c5c8c8, hold repair with the kit's delay cells and M2 and M3 held back in global route, on backend-8's databases up to the clock tree), the sign-off groups run on backend-9's global-route database (`signoff run --early` for the constraint checks, and the rest with that database in place of the final one), runs backend-8 and backend-7 where named, and the CI run of a clean clone at 467ccfd, unless the row says otherwise. SRAM timing rests on typical-only Liberty with a 10% derate, so every timing figure is an estimate.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | core_clk base, setup at SS after global route | no negative slack at 925.9 ps | +0.0 ps (estimate; +36.7 ps after repair) | backend-9 | open until routed and signed off |
 | hold after global route | no negative slack at SS and FF | +14.6 ps SS, +9.2 ps FF (estimates) | backend-9 | open until routed and signed off |
 | global route overflow | none | none (M2 held back 50%, M3 40%; 29.4% of the remaining resources used) | backend-9 | met |
-| detailed routing | no violation | not converged: 31,257 after the first pass, then 5,187, 3,736, 482, 293, 162, 160, 117 and 117 after eight passes (about 4 hours); 116 of the last 117 in one 22 x 8 um spot of gated clock nets | backend-9 | open |
-| port registers near the mean clock arrival | 5% of the period (46.3 ps) | 46.6 ps at SS on global-route estimates (`u_fetch/r_data_q[7]`) | backend-9, scripts/check_clock.py | open (0.3 ps over, before extraction) |
-| clock slew at the registers | 60 ps at typical | 109.3 ps at SS and FF on 28 registers of two guests' gated branches (global-route estimates; 23 ps on placement estimates) | backend-9, scripts/check_clock.py | open until extracted |
+| core_clk base, setup at SS on the final extraction | no negative slack at 925.9 ps | -95.8 ps, TNS -6,699.1 ps (guest status and pointer read selects, and the guest reset fan-out) | backend-10, finish stage's own timing | open |
+| hold on the final extraction | no negative slack at SS and FF | +0.6 ps SS, +2.6 ps FF | backend-10, finish stage's own timing | met in the flow's timing, not signed off |
+| detailed routing | no violation | backend-10: 1 violation left after ten passes in 49 minutes (M4 spacing where the ring-table and trap RAMs abut), 0 antenna violations by check_antennas; GDS written; backend-9: not converged: 31,257 after the first pass, then 5,187, 3,736, 482, 293, 162, 160, 117 and 117 after eight passes (about 4 hours); 116 of the last 117 in one 22 x 8 um spot of gated clock nets | backend-10, backend-9 | open |
+| port registers near the mean clock arrival | 5% of the period (46.3 ps) | 56.3 ps before the mean at SS on the final extraction (`u_fetch/r_data_q[7]`; 46.6 ps on backend-9's global-route estimates) | backend-10, scripts/check_clock.py | open |
+| clock slew at the registers | 60 ps at typical | 66.3 ps at SS and FF at worst on the final extraction (109.3 ps on backend-9's global-route estimates, with the double-spacing rule) | backend-10, scripts/check_clock.py | open (typical corner not measured by the flow) |
 | same design against the final clock, placed | reported | -37.1 ps at 888.9 ps, TNS -1,895.9 ps (-1.2 ps at 925.9 ps) | CI flow at 467ccfd | for the ECO rounds |
 | peak throughput, lanes on different banks | 2,000 commands a kcycle | 2,000 | bench, CI at 467ccfd | met |
 | throughput with every pair on one bank | 1,000 commands a kcycle | 1,000 | bench, CI at 467ccfd | met |
@@ -29,11 +33,11 @@ Nothing is signed off yet. Figures come from the back end of the frozen RTL: run
 | gate-level bench, netlist against RTL, equivalence, structure, crossings, macros, placement | pass | pass (gatesim 22 of 22 on the synthesized and global-route netlists; rtl with 74 of 49,033 compare points on 20,000 random cycles, not proof) | sign-off groups on backend-9's global-route database | met before routing |
 | SDC, constrained paths, exceptions | pass | pass | `signoff run --early` on backend-9's global-route database | met before routing |
 | scan chain flush | every chain shifts | pass on the global-route netlist | scripts/scan_flush.py, backend-9 | met before routing |
-| cells | about 50,000 (ceiling 100,000) | 69,351 synthesized, 84,281 after global route | backend-9 | over the plan, see below |
-| SLVT share | 35% cap, 25% in the base | 15.0% of cells | backend-9 | met so far |
+| cells | about 50,000 (ceiling 100,000) | 69,351 synthesized, 84,290 routed | backend-10 | over the plan, see below |
+| SLVT share | 35% cap, 25% in the base | 15.04% of cells, routed (scripts/check_cells.py; 52.3% utilization over the core without the keep-out) | backend-10 | met in the flow, not signed off |
 | utilization at start | 48% | 47.7% over the core without the keep-out | backend-7 floorplan | met |
 | static IR drop | 2% per rail | not run | | open |
-| DRC, LVS, antennas | kit deck clean | not run | | open |
+| DRC, LVS, antennas | kit deck clean | sign-off decks not run; the router leaves 1 violation and check_antennas none | backend-10 | open |
 
 The guest count was set to 48, the lowest the specification allows, because the first synthesis gave 72,903 cells at 64 guests and 60,979 at 48 (`make rtl-cells`). The guest state costs about 560 cells a guest, mostly in its 48-way read selects.
 
@@ -42,7 +46,9 @@ The guest count was set to 48, the lowest the specification allows, because the 
 Closed: the specification and interface (doc/), the design review table, the Murphi protocol model (`make model`), the full RTL with all 22 macros, frozen at 4e716e7, the outline derived from it, the testbench with eleven runs and the buffer-to-pin latency measurement, the mutant and coverage bars (coverage in CI since the freeze), the four-state run, lint, and the trial netlist within the trial's timing criterion.
 
 Open:
-- Detailed routing of the frozen design, GDS and the whole `signoff run`. Backend-9 (runs/backend-9.rst) freed the kit's HB delay cells for hold repair, which took the hold buffers from 6,368 to 828 and emptied the cluster at the trap RAM's pins, and held back half of M2 and 40% of M3 in global route. Its detailed route went from 31,257 violations after the first pass to 117 after eight passes in about four hours, but had not converged when the session's runs had to stop, so no routed database, GDS or `signoff/pending` list exists yet. Backend-8 (density 0.45, no delay cells) had 51,194 after its first pass, and backend-7 (density 0.55) stalled at 24,556 after three. The router's report after pass 8 puts 116 of the 117 in one spot of 22 x 8 um, where the first buffers of 40 guests' gated tail-clock trees stand, each net under the tree builder's double-spacing rule. The flow now takes that rule off the 1,028 clock nets behind the gates before global route (judged at global route: no overflow, +0.2 ps SS, hold +18.0/+12.1 ps) and stops detailed routing after ten passes so that a database is always written; that route has not been run.
+- The whole `signoff run`, `signoff/pending` and runs/signoff.csv. Backend-10 (runs/backend-10.rst) is the first routed database with GDS: detailed routing ended after ten passes in 49 minutes with one violation, but the finish stage's timing on the final extraction misses setup at SS by 95.8 ps (TNS -6,699 ps) and one port register lies 56.3 ps from the mean clock arrival (limit 46.3 ps). The session's runs had to stop before sign-off could run on it. How it got there: backend-7 (density 0.55) stalled at 24,556 violations; backend-8 (density 0.45) had 51,194 after its first pass; backend-9 (runs/backend-9.rst) freed the kit's HB delay cells for hold repair, which took the hold buffers from 6,368 to 828, and held back half of M2 and 40% of M3 in global route, but stalled at 117 violations after four and a half hours, 116 of them in one spot where the first buffers of 40 guests' gated tail-clock trees stand under the tree builder's double-spacing rule. Backend-10 takes that rule off the 1,028 clock nets behind the gates.
+- Setup on the final extraction: global route estimated +0.2 ps at SS, the extraction -95.8 ps. The worst paths run from the guest status and pointer read selects (`u_guest/status_select`) to the status and pointer words, and from a guest reset copy to the size registers. They are not yet read in full.
+- The one routing violation lies where the ring-table RAM and the trap RAM abut without a gap on the west edge.
 - One mutant survives although the bars are met (CI at 467ccfd): bit 2 of the low part of the doorbell decode (rtl/cfe_guest.sv, `doorbell_hit`) stuck at 0. It lets guests 2, 10, 18, 26, 34 and 42 be picked one cycle earlier after a doorbell. The specification fixes no cycle for that pick, and no test catches it yet.
 - At 888.9 ps the placed design misses by 37.1 ps at most (CI at 467ccfd). The decoded-guest paths are gone since the freeze (runs/closure-8.rst). The buffer address of dispatch stage A, the dispatch pick loop and the `cmd_ready` fan-out are now the worst, and are left to the repair margin and the ECO rounds.
 - The ownership-write barrier is checked by the bench only. The protocol model leaves bitmap writes out, because the state space ran past five minutes.
