@@ -98,7 +98,16 @@ The project's checks on the final views::
   check_clock: core_clk slow: 14996 registers, insertion mean 382.8 ps, min 326.6, max 446.1, skew 119.6, worst clock slew 66.3 ps
   check_clock: FAIL core_clk slow: port register u_fetch/r_data_q\[7\]$_DFF_P_ -56.3 ps from the mean
 
+``scripts/scan_flush.py`` on the final netlist (``final.v``): ``scan_flush:
+PASS`` (16 chains, chain 15 the 430 rr_clk flops).
+
+``make final-888`` (the same extraction timed at 888.9 ps)::
+
+  slow setup_wns -131.7
+  slow setup_tns -21811.8
+  slow hold_wns 0.6
+  fast hold_wns 2.6
+
 GDS: build/backend/final.gds, 143 MB. The routed picture is
-doc/layout_routed.png. Not run: the scan flush on the final netlist,
-``make signoff`` and the whole ``signoff run``, ``make final-888``; the
-session's runs had to stop first.
+doc/layout_routed.png. Not run: ``make signoff`` and the whole
+``signoff run``; the session's runs had to stop first.

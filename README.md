@@ -24,6 +24,7 @@ Nothing is signed off yet. Figures come from the back end of the frozen RTL: run
 | detailed routing | no violation | backend-10: 1 violation left after ten passes in 49 minutes (M4 spacing where the ring-table and trap RAMs abut), 0 antenna violations by check_antennas; GDS written; backend-9: not converged: 31,257 after the first pass, then 5,187, 3,736, 482, 293, 162, 160, 117 and 117 after eight passes (about 4 hours); 116 of the last 117 in one 22 x 8 um spot of gated clock nets | backend-10, backend-9 | open |
 | port registers near the mean clock arrival | 5% of the period (46.3 ps) | 56.3 ps before the mean at SS on the final extraction (`u_fetch/r_data_q[7]`; 46.6 ps on backend-9's global-route estimates) | backend-10, scripts/check_clock.py | open |
 | clock slew at the registers | 60 ps at typical | 66.3 ps at SS and FF at worst on the final extraction (109.3 ps on backend-9's global-route estimates, with the double-spacing rule) | backend-10, scripts/check_clock.py | open (typical corner not measured by the flow) |
+| same design against the final clock, routed | reported | -131.7 ps at 888.9 ps at SS, TNS -21,811.8 ps (`make final-888`) | backend-10 | for the ECO rounds |
 | same design against the final clock, placed | reported | -37.1 ps at 888.9 ps, TNS -1,895.9 ps (-1.2 ps at 925.9 ps) | CI flow at 467ccfd | for the ECO rounds |
 | peak throughput, lanes on different banks | 2,000 commands a kcycle | 2,000 | bench, CI at 467ccfd | met |
 | throughput with every pair on one bank | 1,000 commands a kcycle | 1,000 | bench, CI at 467ccfd | met |
@@ -32,7 +33,7 @@ Nothing is signed off yet. Figures come from the back end of the frozen RTL: run
 | coverage | 90% lines and branches | 99.2% of lines, 98.2% of branches | CI at 467ccfd | met |
 | gate-level bench, netlist against RTL, equivalence, structure, crossings, macros, placement | pass | pass (gatesim 22 of 22 on the synthesized and global-route netlists; rtl with 74 of 49,033 compare points on 20,000 random cycles, not proof) | sign-off groups on backend-9's global-route database | met before routing |
 | SDC, constrained paths, exceptions | pass | pass | `signoff run --early` on backend-9's global-route database | met before routing |
-| scan chain flush | every chain shifts | pass on the global-route netlist | scripts/scan_flush.py, backend-9 | met before routing |
+| scan chain flush | every chain shifts | pass on the final netlist (16 chains) | scripts/scan_flush.py, backend-10 | met |
 | cells | about 50,000 (ceiling 100,000) | 69,351 synthesized, 84,290 routed | backend-10 | over the plan, see below |
 | SLVT share | 35% cap, 25% in the base | 15.04% of cells, routed (scripts/check_cells.py; 52.3% utilization over the core without the keep-out) | backend-10 | met in the flow, not signed off |
 | utilization at start | 48% | 47.7% over the core without the keep-out | backend-7 floorplan | met |
