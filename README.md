@@ -51,12 +51,12 @@ Open:
 - Setup on the final extraction: global route estimated +0.2 ps at SS, the extraction -95.8 ps. The worst paths run from the guest status and pointer read selects (`u_guest/status_select`) to the status and pointer words, and from a guest reset copy to the size registers. They are not yet read in full.
 - The one routing violation lies where the ring-table RAM and the trap RAM abut without a gap on the west edge.
 - One mutant survives although the bars are met (CI at 467ccfd): bit 2 of the low part of the doorbell decode (rtl/cfe_guest.sv, `doorbell_hit`) stuck at 0. It lets guests 2, 10, 18, 26, 34 and 42 be picked one cycle earlier after a doorbell. The specification fixes no cycle for that pick, and no test catches it yet.
-- At 888.9 ps the placed design misses by 37.1 ps at most (CI at 467ccfd). The decoded-guest paths are gone since the freeze (runs/closure-8.rst). The buffer address of dispatch stage A, the dispatch pick loop and the `cmd_ready` fan-out are now the worst, and are left to the repair margin and the ECO rounds.
+- At 888.9 ps the routed design misses by 131.7 ps at SS (backend-10, `make final-888`), and the placed design by 37.1 ps (CI at 467ccfd). The decoded-guest paths are gone since the freeze (runs/closure-8.rst). The buffer address of dispatch stage A, the dispatch pick loop and the `cmd_ready` fan-out are now the worst, and are left to the repair margin and the ECO rounds.
 - The ownership-write barrier is checked by the bench only. The protocol model leaves bitmap writes out, because the state space ran past five minutes.
 - Only the reenable run catches a tail stop racing a command trap in the same cycle.
 - Hold repair now adds 828 buffers, most of them delay cells on SRAM data inputs (backend-9; 6,368 BUFx2 and larger in backend-8). Hold buffers keep 20 ps of setup, since one 87 ps delay cell in front of a guest flop once took setup at SS to +1.4 ps.
-- Repair after the tree reaches +36.7 ps at SS against a target margin of 37 ps, but global route's wires take it to +0.0 ps, so the base does not yet carry the margin for 888.9 ps on every path.
-- On the global-route estimates, one port register (`u_fetch/r_data_q[7]`) sits 0.3 ps beyond its 46.3 ps window (2.2 ps once the gated nets lose the double-spacing rule), and 28 registers of the gated branches of guests 2 and 5 read 109 ps of clock slew (23 ps on placement estimates; 65.7 ps at worst without the rule). Both wait for the final extraction.
+- Repair after the tree reaches +36.7 ps at SS against a target margin of 37 ps, but global route's wires take it to +0.2 ps and the extraction to -95.8 ps, so the base does not carry the margin for 888.9 ps; no repair runs after routing yet.
+- Port register `u_fetch/r_data_q[7]` lies 56.3 ps before the mean clock arrival at SS on the final extraction (limit 46.3 ps), and the worst clock slew at the registers is 66.3 ps at SS and FF (the limit, 60 ps, is at typical, which the flow does not time).
 - Flat timing across a hierarchy does not apply, because the block is flat.
 
 ## Using the repository
