@@ -331,7 +331,9 @@ Minor
      - Chain 15 holds the rr_clk flops, and the 15 core chains are balanced
        within 10%.
      - scan shift simulation, chain report of the full pass
-     - scan shift simulation not run. Full pass in progress.
+     - scan shift simulation (``scripts/scan_flush.py``) passes on the
+       final netlist of run backend-10, 16 chains, chain 15 the 430 rr_clk
+       flops. Full pass in progress.
    * - M7
      - If retire only writes the output queue, a command reaches the pins a
        cycle later and the spare cycles shrink.
