@@ -109,5 +109,75 @@ PASS`` (16 chains, chain 15 the 430 rr_clk flops).
   fast hold_wns 2.6
 
 GDS: build/backend/final.gds, 143 MB. The routed picture is
-doc/layout_routed.png. Not run: ``make signoff`` and the whole
-``signoff run``; the session's runs had to stop first.
+doc/layout_routed.png.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/linen_cfe.toml -j 8 --record`` (signoff 1.6d) on
+backend-10's final database, GDS and synthesized netlist, from the flow of
+commit ad6b60c with the configuration of commit f041f4b; 40 minutes on 8
+cores. It wrote runs/signoff.csv. Verdict::
+
+  SIGNOFF FAIL linen_cfe (not signed off): 23 passed; failed: routing, ir,
+  slack, clocks, electrical; not applicable: frozen, antenna, rebuilt,
+  levels, faults, record
+
+The failed items, as the command printed them::
+
+  FAIL  electrical   1 of 13 items passed
+        slew/func/SS: 796 pins over; worst u_guest/_37188_/A2 0.5511 ns (at most 0.32)
+        capacitance/func/SS: 1 pins over; worst u_cmdbuf/_09677_/Y 24 fF (at most 23.04)
+        slew/func/TT: 71 pins over; worst u_guest/_45479_/B 0.4547 ns (at most 0.32)
+        capacitance/func/TT: 2 pins over; worst u_dispatch/u_pick/_1145_/Y 24.31 fF (at most 23.04)
+        slew/func/FF: 18 pins over; worst u_guest/_45479_/B 0.4342 ns (at most 0.32)
+        capacitance/func/FF: 2 pins over; worst u_dispatch/u_pick/_1145_/Y 25 fF (at most 23.04)
+        (the same six in mode shift)
+  FAIL  slack        35 of 36 items passed
+        setup/func/SS: -0.095797 ns (at least 0), u_guest/status_select[28]$_SDFF_PN0_/QN
+        to u_guest/status_word[6]$_DFF_P_/D; 266 of 33127 endpoints miss, by 6.699 ns in all
+  FAIL  clocks       15 of 16 items passed
+        port_skew/func/SS/core_clk: 0.05627 ns (at most 0.046295),
+        u_fetch/r_data_q[7]$_DFF_P_/CLK at 0.3266, mean 0.3828; 1 of 794 port registers over
+  FAIL  ir           0 of 2 items passed
+        drop/VDD: 17.588 % (at most 2), 123 mV at u_cmdbuf/g_bank[2].u_hi/u_macro (101.95, 28.848)
+        drop/VSS: 16.429 % (at most 2), 115 mV at u_cmdbuf/g_bank[2].u_hi/u_macro (101.95, 28.464)
+  FAIL  routing      5 of 6 items passed
+        rules/Metal_Spacing/M4: 1 ... inst:u_ringtab/u_ram/u_macro and u_trap/ram_read_data[0]
+        at 34.312 58.728 um
+
+Passed: lock, placement, size, structure, design, grid, equiv, lvs,
+crossings, parasitics, corners, coverage, bench, power (139.7 mW), rtl
+(74 of 49,033 compare points on 20,000 random cycles, not proof), macros,
+gatesim (22 of 22), exceptions, constrained, sdc, drc (the deck on 116 of
+the die's 580 windows, the command's own sample; 50,181 markers in 18 rules
+that stock blocks break too, not judged), mutants (survivor 25, the
+doorbell decode bit), goals. Hold passed in every mode and corner, with
++0.8 ps at worst. The sign-off timing equals the finish stage's own
+(-95.8 ps, TNS -6,699 ps).
+
+Reading of the failures:
+
+- Setup and slew: the paths that fail run through chains of BUFx2 with ten
+  loads each (the guest status and pointer read selects, the guest reset
+  copies), which the routed wires load with 30 to 45 fF, so each stage
+  takes 110 to 155 ps at SS with 200 ps slews. The last repair ran on
+  global-route estimates; nothing repairs after routing. The capture
+  flops are also clocked 87 ps earlier than the launch flops on the worst
+  path (launch 427.5 ps, capture 340.4 ps).
+- Port skew: u_fetch/r_data_q[7] hangs on an upper branch of the tree next
+  to three leaf buffers, not on a leaf, so its clock arrives 56 ps early.
+  The project's scripts/check_clock.py fails on the same register.
+- IR drop: the median cell sees 25 mV (3.5%) and the best 10 mV, so the
+  grid misses everywhere, not only at one spot; the worst lies in the
+  command buffer row, where the core's M5 straps stop at the macros and the
+  strip south of them is fed by one M6 strap a net. A strap-by-strap
+  estimate of the path from the feed point down puts about 15 mV in the M8
+  and M9 mesh (1.6 um straps every 25 um, fed at one point in 50 um), 5 mV
+  in M7 (every 21.6 um), and 10 mV in M6, the V5 cuts, M5 and the rails.
+- Routing: the trap RAM's lowest M4 pin (rd_out[0], 48 nm above its lower
+  edge) lies 48 nm from the ring-table RAM's obstruction, since the two
+  macros abut; wide metal needs 72 nm. Only a gap between the macros
+  mends it.
+
+Each miss stands in signoff/pending.
