@@ -12,8 +12,13 @@ PLACED_ODB ?= build/flow/6_place.odb
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
 
-# Full sign-off: the back end's own checks and the bench's latency first,
-# then every group of the command, in every mode and corner.
-signoff: bench-latency
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)
+# Full sign-off: the bench's latency, the back end's own checks and every
+# group of the command, in every mode and corner. Each part runs even when
+# one before it fails, and the target fails if any part did.
+signoff: signoff-views
+	@failed=""; \
+	$(MAKE) --no-print-directory bench-latency || failed="$$failed bench-latency"; \
+	$(MAKE) --no-print-directory backend-checks || failed="$$failed backend-checks"; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL$$failed"; exit 1; fi; \
+	echo "make signoff: PASS"

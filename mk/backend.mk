@@ -21,12 +21,13 @@ BACKEND_ENV = PROJECT_ROOT=$(BACKEND_ROOT) FLOW_DIR=$(BACKEND_ROOT)/build/flow \
   REPAIR_TNS_PERCENT=$(REPAIR_TNS_PERCENT)
 BACKEND_COMMON = flow/common.tcl flow/backend.tcl constraints/linen_cfe.sdc
 
-.PHONY: backend-cts backend-repair backend-groute backend-route final final-888 backend-checks \
-  backend-clean FORCE
+.PHONY: backend-cts backend-repair backend-groute backend-route backend-eco final final-888 \
+  backend-checks signoff-views backend-clean FORCE
 backend-cts: $(BACKEND_DIR)/7_cts.odb
 backend-repair: $(BACKEND_DIR)/8_repair.odb
 backend-groute: $(BACKEND_DIR)/9_groute.odb
 backend-route: $(BACKEND_DIR)/10_route.odb
+backend-eco: $(BACKEND_DIR)/12_eco_route.odb
 final: $(BACKEND_DIR)/final.gds
 
 # STAGES
@@ -50,7 +51,9 @@ $(eval $(call backend_stage,7_cts,$(BACKEND_PLACED),flow/cts.tcl,))
 $(eval $(call backend_stage,8_repair,$(BACKEND_DIR)/7_cts.odb,flow/repair.tcl,iterations=$(REPAIR_MAX_ITERATIONS) tns=$(REPAIR_TNS_PERCENT)))
 $(eval $(call backend_stage,9_groute,$(BACKEND_DIR)/8_repair.odb,flow/global_route.tcl,))
 $(eval $(call backend_stage,10_route,$(BACKEND_DIR)/9_groute.odb,flow/route.tcl,))
-$(eval $(call backend_stage,final,$(BACKEND_DIR)/10_route.odb,flow/finish.tcl,))
+$(eval $(call backend_stage,11_eco,$(BACKEND_DIR)/10_route.odb,flow/eco.tcl,))
+$(eval $(call backend_stage,12_eco_route,$(BACKEND_DIR)/11_eco.odb,flow/eco_route.tcl,))
+$(eval $(call backend_stage,final,$(BACKEND_DIR)/12_eco_route.odb,flow/finish.tcl,))
 
 # The GDS, netlist and DEF are written by the final stage with its database.
 $(BACKEND_DIR)/final.gds $(BACKEND_DIR)/final.v $(BACKEND_DIR)/final.def: $(BACKEND_DIR)/final.odb
@@ -66,14 +69,22 @@ $(BACKEND_DIR)/reports/final_888.9_summary.txt: $(BACKEND_DIR)/final.odb $(BACKE
 	  || { tail -30 $(BACKEND_DIR)/logs/final_888.9.log; exit 1; }
 
 # CHECKS
-# The targets that sign-off does not measure, on the final views.
+# The targets that sign-off does not measure, on the final views. Every
+# check runs even when one before it fails; the target fails if any did.
 backend-checks: $(BACKEND_DIR)/final.gds
-	$(BACKEND_PYTHON) $(BACKEND_ROOT)/scripts/check_cells.py $(BACKEND_DIR)/reports/final_cells.txt
-	$(BACKEND_PYTHON) $(BACKEND_ROOT)/scripts/check_clock.py $(BACKEND_DIR)/reports/final_clock_facts.txt
+	@failed=""; \
+	$(BACKEND_PYTHON) $(BACKEND_ROOT)/scripts/check_cells.py $(BACKEND_DIR)/reports/final_cells.txt \
+	  || failed="$$failed check_cells"; \
+	$(BACKEND_PYTHON) $(BACKEND_ROOT)/scripts/check_clock.py $(BACKEND_DIR)/reports/final_clock_facts.txt \
+	  || failed="$$failed check_clock"; \
 	$(BACKEND_PYTHON) $(BACKEND_ROOT)/scripts/scan_flush.py --netlist $(BACKEND_DIR)/final.v \
-	  --chains $(BACKEND_ROOT)/build/flow/reports/scan_chains.txt --work $(BACKEND_DIR)/scan_flush
+	  --chains $(BACKEND_ROOT)/build/flow/reports/scan_chains.txt --work $(BACKEND_DIR)/scan_flush \
+	  || failed="$$failed scan_flush"; \
+	if [ -n "$$failed" ]; then echo "backend-checks: FAIL$$failed"; exit 1; fi; \
+	echo "backend-checks: PASS check_cells check_clock scan_flush"
 
-signoff: backend-checks $(BACKEND_ROOT)/signoff/linen_cfe.sources.toml
+# The views that the sign-off command reads.
+signoff-views: $(BACKEND_DIR)/final.gds $(BACKEND_ROOT)/signoff/linen_cfe.sources.toml
 
 # POWER FEED POINTS
 # The parent die's connections sit on the final database's M9 straps, so the
