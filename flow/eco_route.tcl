@@ -34,6 +34,12 @@ if {$antenna_nets > 0} {
   error "eco_route: $antenna_nets nets break an antenna rule"
 }
 
+# The database is saved before the extraction, which takes the router's
+# patches out of the database: backend-11 saved it after, its final
+# database kept none of the 157,389 patches that backend-10's had, and
+# sign-off's LVS found 209 shapes of the database missing from the GDS.
+save_backend 12_eco_route
+
 # RESULT
 # Timed on a fresh extraction of the whole routed database, read once for
 # each corner.
@@ -44,5 +50,3 @@ read_spef -corner slow $backend_dir/12_eco_route.spef
 read_spef -corner fast $backend_dir/12_eco_route.spef
 report_corners 12_eco_route
 write_clock_facts 12_eco_route
-
-save_backend 12_eco_route
