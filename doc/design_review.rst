@@ -30,8 +30,10 @@ The Status column gives the state of the covering runs:
   after reset.
 - ``make model`` at commit 41f8aff passes (4,784,469 states, no error), with
   bitmap writes left out.
-- The placed timing of the trial netlist and the full pass are in progress,
-  so no finding that rests on them is closed.
+- The full pass has run: two whole sign-off runs on routed databases,
+  S1 on run backend-10 and S2 on run backend-11 (runs/backend-10.rst,
+  runs/backend-11.rst). Neither signs off, so a finding that rests on
+  setup timing, IR drop or routing stays open.
 
 An assertion named in the table was checked by name in the RTL. Where one
 was planned and not built, the Status column says so.
@@ -162,7 +164,9 @@ Serious
        trial run reports the slack against 888.9 ps too.
      - placed timing of the trial netlist at both periods, full pass, ECO
        rounds
-     - in progress
+     - Open. The routed base misses 925.9 ps itself at SS (-95.8 ps in S1,
+       -98.9 ps on backend-11) and 888.9 ps by 131.7 ps (backend-10), so
+       the margin is not carried yet.
    * - S1
      - A beat overwrites a buffered command. A guest restarts at index 1
        with ``cmd_ready`` low, occupancy 7, fetch pointer 8, tail 20 and a
@@ -332,8 +336,9 @@ Minor
        within 10%.
      - scan shift simulation, chain report of the full pass
      - scan shift simulation (``scripts/scan_flush.py``) passes on the
-       final netlist of run backend-10, 16 chains, chain 15 the 430 rr_clk
-       flops. Full pass in progress.
+       final netlists of runs backend-10 and backend-11, 16 chains, chain
+       15 the 430 rr_clk flops; sign-off's crossings group passes in S1 and
+       S2, so no chain ends on a synchroniser's first stage.
    * - M7
      - If retire only writes the output queue, a command reaches the pins a
        cycle later and the spare cycles shrink.
@@ -349,7 +354,10 @@ Minor
        specification and the integration notes as the integration
        assumption.
      - full pass (static IR with those sources)
-     - in progress
+     - The sources are computed (23 feed points a rail) and sign-off's IR
+       group runs with them: 17.6% on VDD in S1 with the grid of
+       flow/pdn.tcl, 2.43% in a trial with the grid that the ECO builds
+       (runs/backend-11.rst). Open: the limit is 2%.
    * - F4
      - The in-pipeline count is five bits. An output queue of more than 31
        commands would let one guest wrap it, and enable or resume would be
@@ -384,7 +392,9 @@ Minor
      - Straps stop at the keep-out edge, no feed point lies in it, and the
        scan pins sit between 135 and 225 um.
      - CI floorplan check, full pass
-     - in progress
+     - The CI floorplan check passes; sign-off's grid and placement groups
+       pass in S1 and S2, and scripts/power_sources.py puts no feed point
+       in the keep-out.
    * - F8
      - The doorbell range check uses a head that may already count commands
        that left after the doorbell, so a bench that expects an exact
@@ -436,7 +446,11 @@ Raised and not taken
        the mean, is bounded by sign-off at 5% of the period or 30 ps, and
        port registers are gated alike or not at all.
      - full pass (skew at port registers)
-     - in progress
+     - S1 failed on one register (``u_fetch/r_data_q[7]``, 56.3 ps early
+       against 46.3 ps), which the tree had hung on an upper branch. The
+       ECO gives it a leaf buffer of its own; scripts/check_clock.py then
+       reads -38.1 ps on backend-11, and S2's clocks group is in
+       runs/backend-11.rst.
    * - N2
      - Move the bit select beside the banks to remove 756 of the 768 return
        wires.

@@ -156,6 +156,25 @@ doorbell decode bit), goals. Hold passed in every mode and corner, with
 +0.8 ps at worst. The sign-off timing equals the finish stage's own
 (-95.8 ps, TNS -6,699 ps).
 
+The worst path of each mode and corner in the command's timing reports
+(timing/MODE/CORNER/setup.rpt and hold.rpt; the shift mode's scan clock
+runs at 10 ns)::
+
+  mode  corner  setup      worst setup path                                        hold     worst hold path
+  func  SS      -95.8 ps   u_guest/status_select[28] -> u_guest/status_word[6]     +0.8 ps  scan_in[10] -> u_guest/g_guest[14].fetch_q[10]
+  func  TT     +133.0 ps   axi_arready -> u_fetch/g_queue[1].u_gate/u_icg          +10.0 ps scan_in[10] -> u_guest/g_guest[14].fetch_q[10]
+  func  FF     +182.5 ps   axi_arready -> u_fetch/reserved[2]                      +2.6 ps  u_trap/record_cause[0] -> u_trap/u_ram/u_macro
+  shift SS    +4305.9 ps   axi_arready -> u_fetch/g_queue[1].u_gate/u_icg          +0.8 ps  scan_in[10] -> u_guest/g_guest[14].fetch_q[10]
+  shift TT    +4397.9 ps   axi_arready -> u_fetch/g_queue[1].u_gate/u_icg          +10.0 ps scan_in[10] -> u_guest/g_guest[14].fetch_q[10]
+  shift FF    +4447.4 ps   axi_arready -> u_fetch/reserved[2]                      +2.6 ps  u_trap/record_cause[0] -> u_trap/u_ram/u_macro
+
+Other counts: global route left no overflow (backend-9's repaired
+database, as above); the detailed router left 1 violation, which the
+routing group reports; the command's DRC deck passed on its sample of
+windows; the kit has no antenna rules, so the antenna group does not
+apply, and the flow's check_antennas found none; static IR drop 17.6% on
+VDD and 16.4% on VSS.
+
 Reading of the failures:
 
 - Setup and slew: the paths that fail run through chains of BUFx2 with ten

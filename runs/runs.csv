@@ -21,3 +21,4 @@ backend-7,1a83c76,detailed route stopped after 3 passes (24556 violations); figu
 backend-8,5c81a3e,global route (frozen RTL placed at density 0.45; databases before placement from backend-7),2.1,0.0,14.6,0,not run,not recorded
 backend-9,3c5c8c8,detailed route at 117 violations after 8 passes and not converged (figures at global route; HB delay cells for hold; M2 and M3 held back),0.0,0.0,9.2,0,117 (router; not converged),not recorded
 backend-10,ad6b60c,final (routed with 1 router violation; GDS; gated clock nets without the double-spacing rule),-95.8,-6699.1,0.6,0,1 (router),not recorded
+backend-11,e30f2c3,final after the timing ECO and a full second route (grid rebuilt; database saved without the router patches),-98.9,-3291.0,-4.1,0,1 (router),not recorded

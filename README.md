@@ -2,66 +2,69 @@
 
 Linen-CFE is the guest command fetch and validation front end of a server IOMMU. Each of 48 guests owns a command ring in memory. A doorbell marks a guest pending, a round robin picks one guest a cycle, and the fetch engine reads its ring over a 256-bit AXI4 read master into eight two-port command buffers. Two decode lanes check each command's opcode and reserved fields and look its stream and domain up in twelve ownership bitmap banks. Legal commands leave in guest order on a two-wide output to the command processor, and an illegal one goes to a trap log and a trap port, and stops only its own guest. The hypervisor sets up rings and bitmaps over a daisy-chained register ring on its own 100 MHz clock.
 
-The block is closed flat in ASAP7 as `linen_cfe`, with 22 SRAM macros, at 1.08 GHz (base revision). The 1.125 GHz revision is to be reached later by timing ECO rounds on the base's routed database. The RTL is frozen at commit 4e716e7, and the outline (a 285.66 x 191.16 um die) was derived from that netlist at 48% starting utilization, as the specification shows under Floorplan.
+The block is built flat in ASAP7 as `linen_cfe`, with 22 SRAM macros, for 1.08 GHz (base revision); it is routed, with GDS, and not signed off yet. The 1.125 GHz revision is to be reached later by timing ECO rounds on the base's routed database. The RTL is frozen at commit 4e716e7, and the outline (a 285.66 x 191.16 um die) was derived from that netlist at 48% starting utilization, as the specification shows under Floorplan.
 
-![linen_cfe of the frozen RTL after the clock tree, repair and global route: guest state orange, retire blue, lookup red, command buffers green, fetch light blue, register ring olive, trap violet, dispatch yellow; macros white, keep-out dark red](doc/layout_placed.png)
+![linen_cfe of the frozen RTL after the timing ECO, the grid rebuild and the second detailed route: guest state orange, retire blue, lookup red, command buffers green, fetch light blue, register ring olive, trap violet, dispatch yellow; macros white, keep-out dark red](doc/layout_routed.png)
 
-The first picture is the global-route database of run backend-9 (the flow of commit 3c5c8c8 on the frozen RTL), drawn by `make pictures` with `PLACED_PICTURE_ODB` set to that database. The routed database of run backend-10 (commit ad6b60c's flow; fill drawn dimmed) follows, drawn by `make pictures`:
-
-![linen_cfe of the frozen RTL after detailed routing and fill, same colours](doc/layout_routed.png)
+The picture is the final database of run backend-11 (the flow of commit e30f2c3: backend-10's routed database, a timing ECO with the power grid rebuilt, then the whole block routed again), drawn by `make pictures`.
 
 ## Targets and results
 
-Nothing is signed off yet. Figures come from the back end of the frozen RTL: run backend-10 for the routed rows (the flow of commit ad6b60c on backend-9's repaired database; the finish stage's own timing on one extraction read at both corners), run backend-9 (the flow of commit 3c5c8c8, hold repair with the kit's delay cells and M2 and M3 held back in global route, on backend-8's databases up to the clock tree), the sign-off groups run on backend-9's global-route database (`signoff run --early` for the constraint checks, and the rest with that database in place of the final one), runs backend-8 and backend-7 where named, and the CI run of a clean clone at 467ccfd, unless the row says otherwise. SRAM timing rests on typical-only Liberty with a 10% derate, so every timing figure is an estimate.
+Nothing is signed off yet. Two whole `signoff run`s have been made on routed databases of the frozen RTL, both with `--record`:
+
+- **S1**, on run backend-10 (the flow of commit ad6b60c; sign-off configuration of f041f4b): SIGNOFF FAIL, 23 groups passed, failed routing, ir, slack, clocks and electrical (runs/backend-10.rst).
+- **S2**, on run backend-11 (the flow of commit e30f2c3: backend-10's routed database, the timing ECO of flow/eco.tcl with the power grid rebuilt, and the whole block routed again): SIGNOFF FAIL, 21 groups passed, failed routing, drc, lvs, slack, clocks and electrical, ir open on its pending row (runs/backend-11.rst). runs/signoff.csv holds S2's figures, and signoff/pending lists S2's misses.
+
+Other rows name their run: the back end's own stage reports (backend-9 to backend-11), scripts/check_*.py on the final views, and the CI run of a clean clone at 8e3c8d0. SRAM timing rests on typical-only Liberty with a 10% derate, so every timing figure that touches an SRAM is an estimate.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core_clk base, setup at SS after global route | no negative slack at 925.9 ps | +0.0 ps (estimate; +36.7 ps after repair) | backend-9 | open until routed and signed off |
-| hold after global route | no negative slack at SS and FF | +14.6 ps SS, +9.2 ps FF (estimates) | backend-9 | open until routed and signed off |
-| global route overflow | none | none (M2 held back 50%, M3 40%; 29.4% of the remaining resources used) | backend-9 | met |
-| core_clk base, setup at SS on the final extraction | no negative slack at 925.9 ps | -95.8 ps, TNS -6,699.1 ps (guest status and pointer read selects, and the guest reset fan-out) | backend-10, finish stage's own timing | open |
-| hold on the final extraction | no negative slack at SS and FF | +0.6 ps SS, +2.6 ps FF | backend-10, finish stage's own timing | met in the flow's timing, not signed off |
-| detailed routing | no violation | backend-10: 1 violation left after ten passes in 49 minutes (M4 spacing where the ring-table and trap RAMs abut), 0 antenna violations by check_antennas; GDS written; backend-9: not converged: 31,257 after the first pass, then 5,187, 3,736, 482, 293, 162, 160, 117 and 117 after eight passes (about 4 hours); 116 of the last 117 in one 22 x 8 um spot of gated clock nets | backend-10, backend-9 | open |
-| port registers near the mean clock arrival | 5% of the period (46.3 ps) | 56.3 ps before the mean at SS on the final extraction (`u_fetch/r_data_q[7]`; 46.6 ps on backend-9's global-route estimates) | backend-10, scripts/check_clock.py | open |
-| clock slew at the registers | 60 ps at typical | 66.3 ps at SS and FF at worst on the final extraction (109.3 ps on backend-9's global-route estimates, with the double-spacing rule) | backend-10, scripts/check_clock.py | open (typical corner not measured by the flow) |
-| same design against the final clock, routed | reported | -131.7 ps at 888.9 ps at SS, TNS -21,811.8 ps (`make final-888`) | backend-10 | for the ECO rounds |
-| same design against the final clock, placed | reported | -37.1 ps at 888.9 ps, TNS -1,895.9 ps (-1.2 ps at 925.9 ps) | CI flow at 467ccfd | for the ECO rounds |
-| peak throughput, lanes on different banks | 2,000 commands a kcycle | 2,000 | bench, CI at 467ccfd | met |
-| throughput with every pair on one bank | 1,000 commands a kcycle | 1,000 | bench, CI at 467ccfd | met |
-| buffer read to pins, no conflicts | 8 cycles | 6 validated, 8 trapped (every command without a bank conflict, ownership write or back-pressure) | `make bench-latency`, CI at 467ccfd | met in simulation |
-| mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | CI at 467ccfd | met, 1 survivor open |
-| coverage | 90% lines and branches | 99.2% of lines, 98.2% of branches | CI at 467ccfd | met |
-| gate-level bench, netlist against RTL, equivalence, structure, crossings, macros, placement | pass | pass (gatesim 22 of 22 on the synthesized and global-route netlists; rtl with 74 of 49,033 compare points on 20,000 random cycles, not proof) | sign-off groups on backend-9's global-route database | met before routing |
-| SDC, constrained paths, exceptions | pass | pass | `signoff run --early` on backend-9's global-route database | met before routing |
-| scan chain flush | every chain shifts | pass on the final netlist (16 chains) | scripts/scan_flush.py, backend-10 | met |
-| cells | about 50,000 (ceiling 100,000) | 69,351 synthesized, 84,290 routed | backend-10 | over the plan, see below |
-| SLVT share | 35% cap, 25% in the base | 15.04% of cells, routed (scripts/check_cells.py; 52.3% utilization over the core without the keep-out) | backend-10 | met in the flow, not signed off |
+| core_clk base, setup at SS, extracted | no negative slack at 925.9 ps | S2: -98.9 ps, TNS -3,291 ps (275 endpoints); S1: -95.8 ps, TNS -6,699 ps (266 of 33,127 endpoints) | S2, S1 | open |
+| hold, every mode and corner, extracted | no negative slack | S2: -4.1 ps at FF in both modes (a guest's occupancy flop behind a gated branch); S1: +0.8 ps (SS, a scan input) | S2, S1 | open |
+| setup at TT and FF, both modes; shift mode | no negative slack | S1: +133.0 ps TT, +182.5 ps FF; shift at least +4,305.9 ps | S1 | met in S1 |
+| slew and capacitance | Liberty limits (320 ps, 23.04 fF) | S2: 262 pins over at SS (worst 432 ps), 14 at TT, 5 at FF, capacitance met; S1: 796 pins over at SS (worst 551 ps), 2 over capacitance | S2, S1 | open |
+| port registers near the mean clock arrival | 5% of the period (46.3 ps) | S2: met, every port register within the limit (the ECO's leaf buffer; scripts/check_clock.py: -38.1 ps at SS); S1: 56.3 ps early (`u_fetch/r_data_q[7]`) | S2, S1 | met in S2 |
+| clock slew at the registers | 60 ps at typical | S2: 13 clock pins over at TT, worst 83.3 ps (`u_guest/g_guest[5].enabled_q`), after the ECO routed the clock nets again; S1: met | S2, S1 | open |
+| static IR drop | 2% per rail, fed every 50 um on M9 | S2: 2.43% VDD, 2.31% VSS (the grid that the ECO builds; worst at a command buffer); S1: 17.6% VDD, 16.4% VSS | S2, S1 | open |
+| detailed routing | no violation | 1 violation in both routes: M4 spacing where the ring-table and trap RAMs abut (fixed in flow/floorplan.tcl only by a gap, not yet run); no antenna violation (the kit has no antenna rules) | S2, S1 | open |
+| LVS, DRC | pass | S1: both pass (DRC on the command's sample of 116 windows); S2: both fail, since backend-11's database holds none of the router's patches (saved after the extraction; flow/eco_route.tcl saves first since 8e3c8d0, not yet rerun in a sign-off) | S2, S1 | open |
+| global route overflow | none | none (backend-9; backend-11 again after the grid rebuild) | backend-11 | met |
+| same design against the final clock | reported | -131.7 ps at 888.9 ps at SS, TNS -21,812 ps (backend-10, `make final-888`) | backend-10 | for the ECO rounds |
+| peak throughput, lanes on different banks | 2,000 commands a kcycle | 2,000 | S1, S2 (bench group) | met |
+| throughput with every pair on one bank | 1,000 commands a kcycle | 1,000 | S1, S2 | met |
+| buffer read to pins, no conflicts | 8 cycles | 6 validated, 8 trapped (every command without a bank conflict, ownership write or back-pressure) | `make bench-latency` in `make signoff` for S2 | met in simulation |
+| mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 (CI); S1's draw: passed, survivor 25 | CI, S1 | met, 1 survivor open |
+| coverage | 90% lines and branches | 99.2% of lines, 98.2% of branches | CI, S1 | met |
+| gate-level bench, netlist against RTL, equivalence, structure, crossings, macros, placement, SDC, exceptions | pass | pass in S1 (gatesim 22 of 22 on the final netlist; rtl: 74 of 49,033 compare points rest on 20,000 random cycles, not proof) | S1 | met in S1 |
+| scan chain flush | every chain shifts | pass on the final netlist (16 chains) | scripts/scan_flush.py, backend-11 | met |
+| cells | about 50,000 (ceiling 100,000) | 69,351 synthesized, 85,436 routed | S2, backend-11 | over the plan, see below |
+| SLVT share | 35% cap, 25% in the base | 14.90% of cells (scripts/check_cells.py; 52.6% utilization over the core without the keep-out) | backend-11 | met |
 | utilization at start | 48% | 47.7% over the core without the keep-out | backend-7 floorplan | met |
-| static IR drop | 2% per rail | not run | | open |
-| DRC, LVS, antennas | kit deck clean | sign-off decks not run; the router leaves 1 violation and check_antennas none | backend-10 | open |
 
 The guest count was set to 48, the lowest the specification allows, because the first synthesis gave 72,903 cells at 64 guests and 60,979 at 48 (`make rtl-cells`). The guest state costs about 560 cells a guest, mostly in its 48-way read selects.
 
+Flat timing across a hierarchy does not apply, because the block is flat.
+
 ## What is closed and what is open
 
-Closed: the specification and interface (doc/), the design review table, the Murphi protocol model (`make model`), the full RTL with all 22 macros, frozen at 4e716e7, the outline derived from it, the testbench with eleven runs and the buffer-to-pin latency measurement, the mutant and coverage bars (coverage in CI since the freeze), the four-state run, lint, and the trial netlist within the trial's timing criterion.
+Closed: the specification and interface (doc/), the design review table, the Murphi protocol model (`make model`), the full RTL with all 22 macros, frozen at 4e716e7, the outline derived from it, the testbench with eleven runs and the buffer-to-pin latency measurement, the mutant and coverage bars (coverage in CI since the freeze), the four-state run, lint, the trial netlist within the trial's timing criterion, and the first full pass: a routed `linen_cfe` with GDS, two whole sign-off runs in both modes and at every corner with their misses in signoff/pending, and `make signoff` running the project's own checks with the command.
 
-Open:
-- The whole `signoff run`, `signoff/pending` and runs/signoff.csv. Backend-10 (runs/backend-10.rst) is the first routed database with GDS: detailed routing ended after ten passes in 49 minutes with one violation, but the finish stage's timing on the final extraction misses setup at SS by 95.8 ps (TNS -6,699 ps) and one port register lies 56.3 ps from the mean clock arrival (limit 46.3 ps). The session's runs had to stop before sign-off could run on it. How it got there: backend-7 (density 0.55) stalled at 24,556 violations; backend-8 (density 0.45) had 51,194 after its first pass; backend-9 (runs/backend-9.rst) freed the kit's HB delay cells for hold repair, which took the hold buffers from 6,368 to 828, and held back half of M2 and 40% of M3 in global route, but stalled at 117 violations after four and a half hours, 116 of them in one spot where the first buffers of 40 guests' gated tail-clock trees stand under the tree builder's double-spacing rule. Backend-10 takes that rule off the 1,028 clock nets behind the gates.
-- Setup on the final extraction: global route estimated +0.2 ps at SS, the extraction -95.8 ps. The worst paths run from the guest status and pointer read selects (`u_guest/status_select`) to the status and pointer words, and from a guest reset copy to the size registers. They are not yet read in full.
-- The one routing violation lies where the ring-table RAM and the trap RAM abut without a gap on the west edge.
-- One mutant survives although the bars are met (CI at 467ccfd): bit 2 of the low part of the doorbell decode (rtl/cfe_guest.sv, `doorbell_hit`) stuck at 0. It lets guests 2, 10, 18, 26, 34 and 42 be picked one cycle earlier after a doorbell. The specification fixes no cycle for that pick, and no test catches it yet.
-- At 888.9 ps the routed design misses by 131.7 ps at SS (backend-10, `make final-888`), and the placed design by 37.1 ps (CI at 467ccfd). The decoded-guest paths are gone since the freeze (runs/closure-8.rst). The buffer address of dispatch stage A, the dispatch pick loop and the `cmd_ready` fan-out are now the worst, and are left to the repair margin and the ECO rounds.
+Open, each with its figure above:
+- Setup at SS. The worst paths run from the guest status and pointer read selects (`u_guest/status_select`) through chains of BUFx2 with ten loads each to the status and pointer words, whose capture flops are clocked about 88 ps before the launch flops. The ECO's repair reached +28.9 ps on backend-10's wires, but the ECO then routed the whole block again, and the new wires undid it (runs/backend-11.rst). The detailed router did not route only the touched nets: with the other nets' wires kept, its first pass counted 3.5 million violations at 80%. The next round has to repair on the wires that stay.
+- Hold at FF after the second route (-4.1 ps, a guest's occupancy flop behind a gated branch): the clock nets were routed again with everything else.
+- Static IR drop: the grid of flow/pdn.tcl gave 17.6%. Trials on backend-10's database with denser M6 to M9 straps and closer macro straps took it to 2.43% (runs/backend-11.rst), and the ECO builds that grid. The worst nodes are the command buffers, where sign-off feeds a macro's current in at the middle of its middle M4 stripe. Next: the core's M5 at 5.4 um and M6 straps over the middle of the command buffers, and the grid moved into flow/pdn.tcl at the next full rebuild.
+- The routing violation where the ring-table and trap RAMs abut: the trap RAM's lowest M4 pin lies 48 nm from the other macro's obstruction, and wide metal needs 72 nm. It needs a gap in the floorplan and a full rebuild.
+- S2's routing, DRC and LVS failures beyond the abutting RAMs (28,873 M2 minimum-area and about 10,000 corner-spacing findings, 209 shapes missing from the GDS): backend-11's ECO route saved its database after the extraction, which left none of the router's 157,389 patches in it. flow/eco_route.tcl saves first since commit 8e3c8d0; the route runs again from the same ECO database.
+- Clock slew at the registers: 13 clock pins over 60 ps at TT in S2 (worst 83.3 ps), met in S1; the ECO routed the clock nets again with everything else.
+- One mutant survives although the bars are met: bit 2 of the low part of the doorbell decode (rtl/cfe_guest.sv, `doorbell_hit`) stuck at 0. It lets guests 2, 10, 18, 26, 34 and 42 be picked one cycle earlier after a doorbell. The specification fixes no cycle for that pick, and no test catches it yet.
+- At 888.9 ps the routed base misses by 131.7 ps at SS (backend-10). The base does not carry the margin for the 1.125 GHz revision yet.
 - The ownership-write barrier is checked by the bench only. The protocol model leaves bitmap writes out, because the state space ran past five minutes.
 - Only the reenable run catches a tail stop racing a command trap in the same cycle.
-- Hold repair now adds 828 buffers, most of them delay cells on SRAM data inputs (backend-9; 6,368 BUFx2 and larger in backend-8). Hold buffers keep 20 ps of setup, since one 87 ps delay cell in front of a guest flop once took setup at SS to +1.4 ps.
-- Repair after the tree reaches +36.7 ps at SS against a target margin of 37 ps, but global route's wires take it to +0.2 ps and the extraction to -95.8 ps, so the base does not carry the margin for 888.9 ps; no repair runs after routing yet.
-- Port register `u_fetch/r_data_q[7]` lies 56.3 ps before the mean clock arrival at SS on the final extraction (limit 46.3 ps), and the worst clock slew at the registers is 66.3 ps at SS and FF (the limit, 60 ps, is at typical, which the flow does not time).
-- Flat timing across a hierarchy does not apply, because the block is flat.
+- Hold repair adds 828 buffers before routing (backend-9) and 57 more in the ECO, most of them delay cells on SRAM data inputs. Hold buffers keep 20 ps of setup.
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls after checking its tools. It runs sign-off's function checks (lock, design, bench, mutants, coverage), the flow through placement with its checks and `signoff run --early`, the reference model's tests, the four-state run, the buffer-to-pin latency check and lint, and ends with a pass and fail tally. It took 11 minutes on a clean clone at 1e09954, and 12 minutes at 467ccfd (6 passed, 0 failed) while a detailed route shared the machine.
+The test command is `make ci`, which `.ci/run` calls after checking its tools. It runs sign-off's function checks (lock, design, bench, mutants, coverage), the flow through placement with its checks and `signoff run --early`, the reference model's tests, the four-state run, the buffer-to-pin latency check and lint, and ends with a pass and fail tally. It took 11 minutes on a clean clone at 1e09954, and 12 minutes at 467ccfd (6 passed, 0 failed) while a detailed route shared the machine and 15 minutes at 8e3c8d0 (6 passed, 0 failed) while a sign-off run and a detailed route shared the machine.
 
 | target | what it does |
 |---|---|
@@ -70,9 +73,9 @@ The test command is `make ci`, which `.ci/run` calls after checking its tools. I
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make model` | the Murphi protocol model (Rumur, outside CI) |
 | `make flow-place`, `make flow-report` | synthesis, floorplan, power grid, scan, placement, timing at both periods |
-| `make final` | clock tree, repair, routing, GDS (back end) |
+| `make final` | clock tree, repair, routing, the timing ECO and the second route, GDS (back end) |
 | `make final-888` | the routed base timed at the fast revision's 888.9 ps |
-| `make signoff` | the back end's own checks (SLVT share, utilization, port-register skew, scan flush), the latency check, the IR feed points from the routed database, then the whole sign-off command; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | the IR feed points from the final database, then the latency check, the back end's own checks (SLVT share, utilization, port-register skew, scan flush) and the whole sign-off command, each run even when one before it fails; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make pictures` | the layout pictures from the placed and routed databases |
 
 Tools the project needs: `signoff` (the sign-off command of this machine, which is the project's sign-off: only SIGNOFF PASS is signed off), OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, Python 3, and Rumur for `make model` (installed from Debian by the make target).
