@@ -203,3 +203,26 @@ e8 is the grid that 11_eco builds. It still misses by 0.43 points on VDD:
 six command buffers read 14 to 17 mV and the worst cell 14.5 mV. Left for
 the next pass: the core's M5 at 5.4 um, and M6 straps placed over the
 middle of the command buffers.
+
+Route again and whole sign-off run S3
+-------------------------------------
+
+``make backend-eco`` at commit 8e3c8d0 ran only 12_eco_route again (the
+11_eco database's stamp was unchanged), now saving the database before
+the extraction. The route repeated backend-11's exactly (26,245, 3,618,
+2,719, 57, 9, 6, 6, 1, 1, 1, 1 violations; timing -98.9 ps setup at SS,
+-4.1 ps hold at FF), in about 60 minutes with the machine to itself. Then
+``make signoff SIGNOFF_ARGS=--record``: latency, backend-checks and
+check_clock passed as for S2, and the command printed::
+
+  SIGNOFF FAIL linen_cfe (not signed off): 21 passed; failed: drc, lvs;
+  open: routing, ir, slack, clocks, electrical; not applicable: frozen,
+  antenna, rebuilt, levels, faults, record
+
+drc and lvs failed only on S2's pending rows (``nothing fails under the
+pending row ... remove the row``): the DRC deck and LVS pass, and routing
+is down to the one M4 spacing of the abutting RAMs. The slack, electrical,
+clocks and IR items are S2's, figure for figure. The drc and lvs rows are
+removed from signoff/pending and the routing row is narrowed to that one
+item, so a run on this database should print no failure outside the
+pending list; that has not been run.

@@ -13,21 +13,22 @@ The picture is the final database of run backend-11 (the flow of commit e30f2c3:
 Nothing is signed off yet. Two whole `signoff run`s have been made on routed databases of the frozen RTL, both with `--record`:
 
 - **S1**, on run backend-10 (the flow of commit ad6b60c; sign-off configuration of f041f4b): SIGNOFF FAIL, 23 groups passed, failed routing, ir, slack, clocks and electrical (runs/backend-10.rst).
-- **S2**, on run backend-11 (the flow of commit e30f2c3: backend-10's routed database, the timing ECO of flow/eco.tcl with the power grid rebuilt, and the whole block routed again): SIGNOFF FAIL, 21 groups passed, failed routing, drc, lvs, slack, clocks and electrical, ir open on its pending row (runs/backend-11.rst). runs/signoff.csv holds S2's figures, and signoff/pending lists S2's misses.
+- **S2**, on run backend-11 (the flow of commit e30f2c3: backend-10's routed database, the timing ECO of flow/eco.tcl with the power grid rebuilt, and the whole block routed again): SIGNOFF FAIL, 21 groups passed, failed routing, drc, lvs, slack, clocks and electrical, ir open on its pending row. Its database held none of the router's patches (runs/backend-11.rst).
+- **S3**, on run backend-11 with its route run again by the flow of commit 8e3c8d0, which saves the database before the extraction (same route, same timing): SIGNOFF FAIL, 21 groups passed; drc and lvs failed only on S2's pending rows, under which nothing failed any more, and every other miss (routing, ir, slack, clocks, electrical) stands open on its pending row. Those two rows are now removed. runs/signoff.csv holds S3's figures, and signoff/pending lists its misses.
 
-Other rows name their run: the back end's own stage reports (backend-9 to backend-11), scripts/check_*.py on the final views, and the CI run of a clean clone at 8e3c8d0. SRAM timing rests on typical-only Liberty with a 10% derate, so every timing figure that touches an SRAM is an estimate.
+Other rows name their run: the back end's own stage reports (backend-9 to backend-11), scripts/check_*.py on the final views, and the CI run of a clean clone at 8e3c8d0. The flow's files at 8e3c8d0 and later rebuild backend-11 as S3 read it. SRAM timing rests on typical-only Liberty with a 10% derate, so every timing figure that touches an SRAM is an estimate.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core_clk base, setup at SS, extracted | no negative slack at 925.9 ps | S2: -98.9 ps, TNS -3,291 ps (275 endpoints); S1: -95.8 ps, TNS -6,699 ps (266 of 33,127 endpoints) | S2, S1 | open |
-| hold, every mode and corner, extracted | no negative slack | S2: -4.1 ps at FF in both modes (a guest's occupancy flop behind a gated branch); S1: +0.8 ps (SS, a scan input) | S2, S1 | open |
+| core_clk base, setup at SS, extracted | no negative slack at 925.9 ps | S3 and S2: -98.9 ps, TNS -3,291 ps (275 endpoints); S1: -95.8 ps, TNS -6,699 ps (266 of 33,127 endpoints) | S2, S1 | open |
+| hold, every mode and corner, extracted | no negative slack | S3 and S2: -4.1 ps at FF in both modes (a guest's occupancy flop behind a gated branch); S1: +0.8 ps (SS, a scan input) | S2, S1 | open |
 | setup at TT and FF, both modes; shift mode | no negative slack | S1: +133.0 ps TT, +182.5 ps FF; shift at least +4,305.9 ps | S1 | met in S1 |
-| slew and capacitance | Liberty limits (320 ps, 23.04 fF) | S2: 262 pins over at SS (worst 432 ps), 14 at TT, 5 at FF, capacitance met; S1: 796 pins over at SS (worst 551 ps), 2 over capacitance | S2, S1 | open |
-| port registers near the mean clock arrival | 5% of the period (46.3 ps) | S2: met, every port register within the limit (the ECO's leaf buffer; scripts/check_clock.py: -38.1 ps at SS); S1: 56.3 ps early (`u_fetch/r_data_q[7]`) | S2, S1 | met in S2 |
-| clock slew at the registers | 60 ps at typical | S2: 13 clock pins over at TT, worst 83.3 ps (`u_guest/g_guest[5].enabled_q`), after the ECO routed the clock nets again; S1: met | S2, S1 | open |
-| static IR drop | 2% per rail, fed every 50 um on M9 | S2: 2.43% VDD, 2.31% VSS (the grid that the ECO builds; worst at a command buffer); S1: 17.6% VDD, 16.4% VSS | S2, S1 | open |
-| detailed routing | no violation | 1 violation in both routes: M4 spacing where the ring-table and trap RAMs abut (fixed in flow/floorplan.tcl only by a gap, not yet run); no antenna violation (the kit has no antenna rules) | S2, S1 | open |
-| LVS, DRC | pass | S1: both pass (DRC on the command's sample of 116 windows); S2: both fail, since backend-11's database holds none of the router's patches (saved after the extraction; flow/eco_route.tcl saves first since 8e3c8d0, not yet rerun in a sign-off) | S2, S1 | open |
+| slew and capacitance | Liberty limits (320 ps, 23.04 fF) | S3 and S2: 262 pins over at SS (worst 432 ps), 14 at TT, 5 at FF, capacitance met; S1: 796 pins over at SS (worst 551 ps), 2 over capacitance | S2, S1 | open |
+| port registers near the mean clock arrival | 5% of the period (46.3 ps) | S3 and S2: met, every port register within the limit (the ECO's leaf buffer; scripts/check_clock.py: -38.1 ps at SS); S1: 56.3 ps early (`u_fetch/r_data_q[7]`) | S2, S1 | met in S2 |
+| clock slew at the registers | 60 ps at typical | S3 and S2: 13 clock pins over at TT, worst 83.3 ps (`u_guest/g_guest[5].enabled_q`), after the ECO routed the clock nets again; S1: met | S2, S1 | open |
+| static IR drop | 2% per rail, fed every 50 um on M9 | S3 and S2: 2.43% VDD, 2.31% VSS (the grid that the ECO builds; worst at a command buffer); S1: 17.6% VDD, 16.4% VSS | S2, S1 | open |
+| detailed routing | no violation | 1 violation in every route: M4 spacing where the ring-table and trap RAMs abut (it needs a gap between them in the floorplan and a full rebuild; not yet made); no antenna violation (the kit has no antenna rules) | S2, S1 | open |
+| LVS, DRC | pass | S3 and S1: both pass (DRC on the command's sample of windows); S2 failed both on a database saved without the router's patches | S3, S1 | met in S3 |
 | global route overflow | none | none (backend-9; backend-11 again after the grid rebuild) | backend-11 | met |
 | same design against the final clock | reported | -131.7 ps at 888.9 ps at SS, TNS -21,812 ps (backend-10, `make final-888`) | backend-10 | for the ECO rounds |
 | peak throughput, lanes on different banks | 2,000 commands a kcycle | 2,000 | S1, S2 (bench group) | met |
@@ -47,14 +48,13 @@ Flat timing across a hierarchy does not apply, because the block is flat.
 
 ## What is closed and what is open
 
-Closed: the specification and interface (doc/), the design review table, the Murphi protocol model (`make model`), the full RTL with all 22 macros, frozen at 4e716e7, the outline derived from it, the testbench with eleven runs and the buffer-to-pin latency measurement, the mutant and coverage bars (coverage in CI since the freeze), the four-state run, lint, the trial netlist within the trial's timing criterion, and the first full pass: a routed `linen_cfe` with GDS, two whole sign-off runs in both modes and at every corner with their misses in signoff/pending, and `make signoff` running the project's own checks with the command.
+Closed: the specification and interface (doc/), the design review table, the Murphi protocol model (`make model`), the full RTL with all 22 macros, frozen at 4e716e7, the outline derived from it, the testbench with eleven runs and the buffer-to-pin latency measurement, the mutant and coverage bars (coverage in CI since the freeze), the four-state run, lint, the trial netlist within the trial's timing criterion, and the first full pass: a routed `linen_cfe` with GDS, three whole sign-off runs in both modes and at every corner with their misses in signoff/pending, and `make signoff` running the project's own checks with the command.
 
 Open, each with its figure above:
 - Setup at SS. The worst paths run from the guest status and pointer read selects (`u_guest/status_select`) through chains of BUFx2 with ten loads each to the status and pointer words, whose capture flops are clocked about 88 ps before the launch flops. The ECO's repair reached +28.9 ps on backend-10's wires, but the ECO then routed the whole block again, and the new wires undid it (runs/backend-11.rst). The detailed router did not route only the touched nets: with the other nets' wires kept, its first pass counted 3.5 million violations at 80%. The next round has to repair on the wires that stay.
 - Hold at FF after the second route (-4.1 ps, a guest's occupancy flop behind a gated branch): the clock nets were routed again with everything else.
 - Static IR drop: the grid of flow/pdn.tcl gave 17.6%. Trials on backend-10's database with denser M6 to M9 straps and closer macro straps took it to 2.43% (runs/backend-11.rst), and the ECO builds that grid. The worst nodes are the command buffers, where sign-off feeds a macro's current in at the middle of its middle M4 stripe. Next: the core's M5 at 5.4 um and M6 straps over the middle of the command buffers, and the grid moved into flow/pdn.tcl at the next full rebuild.
 - The routing violation where the ring-table and trap RAMs abut: the trap RAM's lowest M4 pin lies 48 nm from the other macro's obstruction, and wide metal needs 72 nm. It needs a gap in the floorplan and a full rebuild.
-- S2's routing, DRC and LVS failures beyond the abutting RAMs (28,873 M2 minimum-area and about 10,000 corner-spacing findings, 209 shapes missing from the GDS): backend-11's ECO route saved its database after the extraction, which left none of the router's 157,389 patches in it. flow/eco_route.tcl saves first since commit 8e3c8d0; the route runs again from the same ECO database.
 - Clock slew at the registers: 13 clock pins over 60 ps at TT in S2 (worst 83.3 ps), met in S1; the ECO routed the clock nets again with everything else.
 - One mutant survives although the bars are met: bit 2 of the low part of the doorbell decode (rtl/cfe_guest.sv, `doorbell_hit`) stuck at 0. It lets guests 2, 10, 18, 26, 34 and 42 be picked one cycle earlier after a doorbell. The specification fixes no cycle for that pick, and no test catches it yet.
 - At 888.9 ps the routed base misses by 131.7 ps at SS (backend-10). The base does not carry the margin for the 1.125 GHz revision yet.
