@@ -64,7 +64,7 @@ Open, each with its figure above:
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls after checking its tools. It runs sign-off's function checks (lock, design, bench, mutants, coverage), the flow through placement with its checks and `signoff run --early`, the reference model's tests, the four-state run, the buffer-to-pin latency check and lint, and ends with a pass and fail tally. It took 11 minutes on a clean clone at 1e09954, and 12 minutes at 467ccfd (6 passed, 0 failed) while a detailed route shared the machine and 15 minutes at 8e3c8d0 (6 passed, 0 failed) while a sign-off run and a detailed route shared the machine.
+The test command is `make ci`, which `.ci/run` calls after checking its tools. It runs sign-off's function checks (lock, design, bench, mutants, coverage), the flow through placement with its checks and `signoff run --early`, the reference model's tests, the four-state run, the buffer-to-pin latency check and lint, and ends with a pass and fail tally. It took 11 minutes on a clean clone at 1e09954, and 12 minutes at 467ccfd (6 passed, 0 failed) while a detailed route shared the machine 15 minutes at 8e3c8d0 (6 passed, 0 failed) while a sign-off run and a detailed route shared the machine, and 14 minutes at bcc0027 (6 passed, 0 failed).
 
 | target | what it does |
 |---|---|
