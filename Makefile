@@ -21,4 +21,4 @@ signoff: signoff-views
 	$(MAKE) --no-print-directory backend-checks || failed="$$failed backend-checks"; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL$$failed"; exit 1; fi; \
-	echo "make signoff: PASS"
+	echo "make signoff: every part exited 0; only SIGNOFF PASS above is signed off"

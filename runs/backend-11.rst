@@ -226,3 +226,16 @@ clocks and IR items are S2's, figure for figure. The drc and lvs rows are
 removed from signoff/pending and the routing row is narrowed to that one
 item, so a run on this database should print no failure outside the
 pending list; that has not been run.
+
+Whole sign-off run S4
+---------------------
+
+``make signoff SIGNOFF_ARGS=--record`` at commit 9ca5893, on the same
+database, with the narrowed pending list; 40 minutes::
+
+  SIGNOFF OPEN linen_cfe (not signed off): 23 passed; open: routing, ir,
+  slack, clocks, electrical; not applicable: frozen, antenna, rebuilt,
+  levels, faults, record
+
+lvs (7 of 7) and drc (3 of 3) pass; every open item is S3's, on its
+pending row. runs/signoff.csv took the same figures.

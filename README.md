@@ -10,11 +10,12 @@ The picture is the final database of run backend-11 (the flow of commit e30f2c3:
 
 ## Targets and results
 
-Nothing is signed off yet. Two whole `signoff run`s have been made on routed databases of the frozen RTL, both with `--record`:
+Nothing is signed off yet. Four whole `signoff run`s have been made on routed databases of the frozen RTL, all with `--record`:
 
 - **S1**, on run backend-10 (the flow of commit ad6b60c; sign-off configuration of f041f4b): SIGNOFF FAIL, 23 groups passed, failed routing, ir, slack, clocks and electrical (runs/backend-10.rst).
 - **S2**, on run backend-11 (the flow of commit e30f2c3: backend-10's routed database, the timing ECO of flow/eco.tcl with the power grid rebuilt, and the whole block routed again): SIGNOFF FAIL, 21 groups passed, failed routing, drc, lvs, slack, clocks and electrical, ir open on its pending row. Its database held none of the router's patches (runs/backend-11.rst).
-- **S3**, on run backend-11 with its route run again by the flow of commit 8e3c8d0, which saves the database before the extraction (same route, same timing): SIGNOFF FAIL, 21 groups passed; drc and lvs failed only on S2's pending rows, under which nothing failed any more, and every other miss (routing, ir, slack, clocks, electrical) stands open on its pending row. Those two rows are now removed. runs/signoff.csv holds S3's figures, and signoff/pending lists its misses.
+- **S3**, on run backend-11 with its route run again by the flow of commit 8e3c8d0, which saves the database before the extraction (same route, same timing): SIGNOFF FAIL, 21 groups passed; drc and lvs failed only on S2's pending rows, under which nothing failed any more, and every other miss (routing, ir, slack, clocks, electrical) stands open on its pending row. Those two rows are now removed.
+- **S4**, the same database and flow as S3, run again by `make signoff SIGNOFF_ARGS=--record` at commit 9ca5893 with the narrowed pending list: **SIGNOFF OPEN**, 23 groups passed, open: routing, ir, slack, clocks and electrical, each miss on its pending row. runs/signoff.csv holds S4's figures (the same as S3's), and signoff/pending lists its misses.
 
 Other rows name their run: the back end's own stage reports (backend-9 to backend-11), scripts/check_*.py on the final views, and the CI run of a clean clone at 8e3c8d0. The flow's files at 8e3c8d0 and later rebuild backend-11 as S3 read it. SRAM timing rests on typical-only Liberty with a 10% derate, so every timing figure that touches an SRAM is an estimate.
 
@@ -28,7 +29,7 @@ Other rows name their run: the back end's own stage reports (backend-9 to backen
 | clock slew at the registers | 60 ps at typical | S3 and S2: 13 clock pins over at TT, worst 83.3 ps (`u_guest/g_guest[5].enabled_q`), after the ECO routed the clock nets again; S1: met | S2, S1 | open |
 | static IR drop | 2% per rail, fed every 50 um on M9 | S3 and S2: 2.43% VDD, 2.31% VSS (the grid that the ECO builds; worst at a command buffer); S1: 17.6% VDD, 16.4% VSS | S2, S1 | open |
 | detailed routing | no violation | 1 violation in every route: M4 spacing where the ring-table and trap RAMs abut (it needs a gap between them in the floorplan and a full rebuild; not yet made); no antenna violation (the kit has no antenna rules) | S2, S1 | open |
-| LVS, DRC | pass | S3 and S1: both pass (DRC on the command's sample of windows); S2 failed both on a database saved without the router's patches | S3, S1 | met in S3 |
+| LVS, DRC | pass | S4, S3 and S1: both pass (DRC on the command's sample of windows); S2 failed both on a database saved without the router's patches | S3, S1 | met in S3 |
 | global route overflow | none | none (backend-9; backend-11 again after the grid rebuild) | backend-11 | met |
 | same design against the final clock | reported | -131.7 ps at 888.9 ps at SS, TNS -21,812 ps (backend-10, `make final-888`) | backend-10 | for the ECO rounds |
 | peak throughput, lanes on different banks | 2,000 commands a kcycle | 2,000 | S1, S2 (bench group) | met |
@@ -48,7 +49,7 @@ Flat timing across a hierarchy does not apply, because the block is flat.
 
 ## What is closed and what is open
 
-Closed: the specification and interface (doc/), the design review table, the Murphi protocol model (`make model`), the full RTL with all 22 macros, frozen at 4e716e7, the outline derived from it, the testbench with eleven runs and the buffer-to-pin latency measurement, the mutant and coverage bars (coverage in CI since the freeze), the four-state run, lint, the trial netlist within the trial's timing criterion, and the first full pass: a routed `linen_cfe` with GDS, three whole sign-off runs in both modes and at every corner with their misses in signoff/pending, and `make signoff` running the project's own checks with the command.
+Closed: the specification and interface (doc/), the design review table, the Murphi protocol model (`make model`), the full RTL with all 22 macros, frozen at 4e716e7, the outline derived from it, the testbench with eleven runs and the buffer-to-pin latency measurement, the mutant and coverage bars (coverage in CI since the freeze), the four-state run, lint, the trial netlist within the trial's timing criterion, and the first full pass: a routed `linen_cfe` with GDS, four whole sign-off runs in both modes and at every corner with their misses in signoff/pending, and `make signoff` running the project's own checks with the command.
 
 Open, each with its figure above:
 - Setup at SS. The worst paths run from the guest status and pointer read selects (`u_guest/status_select`) through chains of BUFx2 with ten loads each to the status and pointer words, whose capture flops are clocked about 88 ps before the launch flops. The ECO's repair reached +28.9 ps on backend-10's wires, but the ECO then routed the whole block again, and the new wires undid it (runs/backend-11.rst). The detailed router did not route only the touched nets: with the other nets' wires kept, its first pass counted 3.5 million violations at 80%. The next round has to repair on the wires that stay.
