@@ -76,3 +76,9 @@ min = 2000
 [[goal]]
 figure = "bench_conflict_cmds_per_kcycle"   # every pair on one bank: never less than one per cycle
 min = 1000
+
+# ---- outline, fixed at RTL freeze: 1.5:1, 48% starting utilization, 285.66 x 191.16 um die
+[[goal]]
+figure = "die_area_um2"
+min = 54330
+max = 54880
