@@ -74,7 +74,8 @@
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+1"
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=reset_steps +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -66,9 +66,11 @@ Serious
      - A lane that loses either of its banks stalls with every younger lane,
        so a pair never splits out of order.
      - ring (ownership writes under traffic), assertion on guest order at
-       ``cmd_``
+       ``cmd_``, ``make model`` (pipeline model, order check)
      - ring passes. Assertions ``guest_order_slot_0``, ``guest_order_slot_1``
-       and ``guest_order_in_beat`` exist in retire.
+       and ``guest_order_in_beat`` exist in retire. ``make model`` passes,
+       and ``make model-faults`` catches lane 1 granted past a stalled lane 0
+       (planted fault lane one passes).
    * - R3
      - Pair P1 conflicts at arbitration while P2 is in decode and the buffer
        drives P3. Holding P2 loses P3's SRAM data, and cancelling the next
@@ -104,9 +106,34 @@ Serious
        crossings are idle while either domain is in reset, a request in
        flight at a core reset is answered ERROR, and the minimum reset length
        covers the far side.
-     - reset_ring, reset_core, reset_both, at the minimum length and in each
-       cycle of a crossing
-     - reset_core and reset_ring pass. reset_both fails (T2).
+     - Each reset case of the requirements, with its runs:
+
+       - core alone: reset_core, reset_both
+       - ring alone: reset_ring, reset_both
+       - in mid-traffic, with commands in the output queue and a record at
+         the trap port: core in reset_core (200 and 80 ns), ring in
+         reset_ring (300 and 80 ns), both in reset_both
+       - an access in the first cycle after the reset ends: a doorbell from
+         the first core cycle and a ring read (reset_core), a ring request
+         from the first rr_clk cycle (reset_ring), a doorbell, a beat and a
+         ring request after both (reset_steps)
+       - the minimum length of 80 ns: core alone (reset_core, reset_both,
+         reset_steps), ring alone (reset_ring, reset_both, reset_steps),
+         both (reset_both, reset_steps)
+       - from a random start: both together (reset_both), and each alone,
+         the core first with the ring domain left in its random state, then
+         the ring during the bitmap clear (reset_steps)
+       - in each cycle of a crossing: the core alone in each core cycle of a
+         bitmap write's crossing (reset_core), the ring alone every second
+         core cycle across it (reset_ring), both together in each core cycle
+         of a ring base write's crossing (reset_steps)
+     - All four runs pass in ``make sim``. Each run measures its crossing
+       first, from the node taking the request to its response: 76 core
+       cycles for a bitmap write and 64 for a ring base write. Before, the
+       core reset was stepped over the first 36 of them and the ring reset
+       over the first 58, and no run stepped both resets together, reset
+       one domain alone from a random start or made accesses right after
+       both resets.
    * - R7
      - Twenty reads are outstanding at a core reset. Afterwards the tracker
        and epochs are back at reset, and an old beat for ARID 0 lands in a
@@ -226,9 +253,11 @@ Serious
        refused until the in-pipeline count is zero.
      - traps with ``cmd_ready`` held low at the trap, assertion that the head
        equals the record's index when the in-pipeline count reaches zero
-     - traps passes. The assertion was not built. The bench checks the head
-       and the record index against its own count at every trap that it
-       handles.
+     - traps passes. The testbench assertion ``head_at_trap_index``
+       (``make sim``) compares the head with the index of the guest's trap
+       record whenever a guest stopped by a command trap reaches an
+       in-pipeline count of zero. It fired on a copy of ``cfe_guest`` in
+       which a command trap also stepped the head.
    * - F2
      - A guest has one read held by the fabric and is disabled four times.
        If every disable advanced the two-bit epoch, it is back at the value
@@ -238,8 +267,11 @@ Serious
        trap at most, the epoch moves by at most two while a read is out.
      - reenable (repeated disables with one read held), assertion that no
        beat writes a slot of a disabled guest
-     - reenable passes. The assertion was not built. The RTL writes a beat
-       only into a guest that is enabled and not stopped.
+     - reenable passes. The testbench assertion
+       ``no_fill_when_not_running`` (``make sim``) requires every slot
+       valid bit of a disabled or stopped guest to be clear. It fired in
+       reenable on a copy that kept stale beats and wrote beats into guests
+       that no longer ran.
    * - F3
      - A command of guest 5 traps in the cycle in which an out-of-range
        doorbell of guest 5 is checked. The guest traps twice, the TAIL
@@ -346,7 +378,12 @@ Minor
        Latency is counted to the pins.
      - latency assertion in workload and peak
      - ``latency_slot_0`` and ``latency_slot_1`` exist in retire and are
-       active in every run. workload and peak pass.
+       active in every run. The testbench assertion ``buffer_to_pins``
+       (``make sim``, every run) holds each command, validated or trapped,
+       to 8 cycles from its buffer read to the pins, unless a bank
+       conflict, an ownership write or port back-pressure came near it. It
+       fired in traps on a copy of ``cfe_trap`` without the trap queue
+       bypass (9 cycles). workload and peak pass.
    * - M8
      - The IR feed pitch was not stated, so the 2% check could not be
        computed.
@@ -365,7 +402,11 @@ Minor
      - The specification bounds ``OUTPUT_CREDITS`` at 31 (22 now).
      - backpressure with one busy guest, assertion that the count never
        wraps
-     - backpressure passes. The assertion was not built.
+     - backpressure passes, and ends with one guest whose count reaches 22
+       while ``cmd_ready`` is held low. The testbench assertion
+       ``pipeline_never_wraps`` (``make sim``) holds every guest's count at
+       or below 22 and each cycle's change between -5 and +2. It fired in
+       backpressure on a copy of the top with ``OUTPUT_CREDITS`` = 40.
    * - F5
      - An ownership write waits until every older command has left at
        ``cmd_``. While the command processor holds ``cmd_ready`` low, the
@@ -374,8 +415,10 @@ Minor
      - No fix. The barrier is required, and the interface and the
        integration notes state the dependence on ``cmd_ready``.
      - backpressure (ownership write with ``cmd_ready`` low, answered once it
-       rises)
-     - backpressure passes
+       rises), ``make model`` (pipeline model, ownership check)
+     - backpressure passes. ``make model`` passes (473,123 states), and
+       ``make model-faults`` catches the barrier's mark taken at
+       ``write_done`` (planted fault early mark).
    * - F6
      - A core reset keeps the SRAM contents. A record valid bit kept in the
        trap log would show a stale record after reset, and a RING_BASE read

@@ -1,14 +1,19 @@
 Command protocol model
 ======================
 
-The guest command protocol of Linen-CFE is checked in one Murphi model of its
-messages, ``model/murphi/cfe_protocol.m``, run with Rumur by ``make model``.
-Every doorbell, fetch pick, AXI read issue, read beat, dispatch, verdict,
-retire, trap, trap port handshake and hypervisor operation is one rule, and
-any two rules can interleave. A message that arrives in a state that does not
-expect it is an assertion failure. The model covers the protocol rules of
-``cfe_guest``, ``cfe_fetch``, ``cfe_retire`` and ``cfe_regring``, and each of
-its findings below comes with a bench case.
+The guest command protocol of Linen-CFE is checked in two Murphi models, run
+with Rumur by ``make model``. The first, ``model/murphi/cfe_protocol.m``, is a
+model of the protocol's messages. The second, ``model/murphi/cfe_ownership.m``,
+follows the lookup pipeline cycle by cycle, because the lanes read the
+ownership bitmaps that the register ring writes later (see `Ownership write
+pipeline`_).
+
+In the message model, every doorbell, fetch pick, AXI read issue, read beat,
+dispatch, verdict, retire, trap, trap port handshake and hypervisor operation
+is one rule, and any two rules can interleave. A message that arrives in a
+state that does not expect it is an assertion failure. The model covers the
+protocol rules of ``cfe_guest``, ``cfe_fetch``, ``cfe_retire`` and
+``cfe_regring``, and each of its findings below comes with a bench case.
 
 Model
 -----
@@ -84,8 +89,11 @@ Properties
 Results
 -------
 
-``make model`` generates the verifier with ``--threads 4``, compiles it with
-``cc -O2 -mcx16`` and fails on an error or after 300 s.
+``make model`` runs both models. For each it generates the verifier with
+``--threads 2``, compiles it with ``cc -O2 -mcx16`` and fails on an error, a
+cover that is never reached or a run past 300 s. The times below are from
+``make model`` with two threads, liveness pass included. With four threads
+the message model took 159 s.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +107,12 @@ Results
      - no error found
      - 4,784,469
      - 44,908,093
-     - 159 s with the liveness pass
+     - 205 s
+   * - ``cfe_ownership.m``
+     - no error found, every cover reached
+     - 473,123
+     - 1,506,507
+     - 42 s
 
 Left out
 --------
@@ -109,8 +122,7 @@ Left out
   the model ran past five minutes (26.6 million states at 287 s with about one
   million still queued, ring of two, two tracker entries). Restricting the
   writes to revocations did not bring it under the limit either. The ownership
-  barrier is therefore not checked by a model, and the bench case B6 below
-  carries it.
+  barrier is checked in the pipeline model instead.
 - The first version, with a four-entry ring on a three-bit count, three
   tracker entries, a two-entry output queue and bitmap writes, ran past ten
   minutes (over 50 million states), so the sizes were cut to those above. The single-entry output queue still lets an older
@@ -171,11 +183,157 @@ The rules for beats, epochs, trap, disable, enable and resume held as stated.
 In particular a beat that writes only its reserved commands, without comparing
 them with the fetch pointer or tail at return, never lands outside its slots.
 
+Ownership write pipeline
+------------------------
+
+The lanes read the ownership bitmaps in stage 2, while an ownership write from
+the register ring takes a bank through the lookup's write register in a later
+cycle and is answered only after the barrier in retire. The second model,
+``model/murphi/cfe_ownership.m``, holds this pipeline cycle by cycle. One rule
+is one core_clk edge, whose inputs are the pair that dispatch offers,
+``cmd_ready`` and, in the cycle that performs a write, the written word.
+Between two edges a ring request can arrive and a stopped guest can be
+resumed.
+
+Model
+~~~~~
+
+- Decode holds a pair and its guest. The stage 2 arbiter, the write's claim
+  on the bank, the registered lane conflict, the registered ``lane_ready``
+  and the conditions for taking a write are those of ``cfe_lookup``.
+- A read passes through the macro output and the register beside the bank,
+  so the return stage uses the word read two cycles earlier. A write takes
+  the bank in the cycle after its handshake, and no lane reads in that cycle.
+- Retire keeps, traps or discards each verdict and stops the guest on a trap.
+  Kept commands go to the output queue, or straight to the ``cmd_`` flops
+  when the queue is empty.
+- The barrier follows ``write_done`` through two delay cycles, marks the count
+  of kept commands and acknowledges once that many have left at ``cmd_``.
+  Only the distance between the mark and the count of commands that have
+  left is held. This is exact, because the design's 7-bit counts never differ
+  by more than the 22 credits.
+- The ring engine goes from idle through decode and execute to the write
+  request and then waits for the acknowledge, one request at a time.
+
+Each command also carries fields that only the checks use: its guest, its
+place in its guest's order, the owner bit at its read and whether it was
+looked up before the latest write was performed. A field that a stage no
+longer needs is undefined, and so are the registers of an empty stage.
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - item
+     - design
+     - model
+   * - guests
+     - 48
+     - 2
+   * - stream bitmap banks
+     - 8 of 256 rows
+     - 1 of 2 rows
+   * - domain bitmap banks
+     - 4 of 256 rows
+     - none
+   * - output credits and queue entries
+     - 22
+     - 3
+   * - ring requests in flight
+     - 1
+     - 1
+
+Guests and rows are symmetric in the model (Rumur scalarsets), so states
+that differ only by a renaming of guests or rows are counted once.
+
+Properties
+~~~~~~~~~~
+
+- Ownership: when the ring engine answers a write, no command that was looked
+  up before the write was performed is between the bank read and ``cmd_``.
+  With the data check, every command that leaves after the answer was
+  checked against the written word or a newer one.
+- Data: a lookup's verdict uses the bit that the bank held for its stream and
+  guest when its read was granted, the return stage never uses a bank
+  register that was not loaded for it, and every command stays with its
+  pair's guest.
+- Order: per guest, commands retire and leave in dispatch order with none lost
+  or repeated, and a trap is always the oldest command of its guest in
+  flight.
+- Stalls: ``lane_ready`` is high only in a cycle in which decode empties, no
+  lane waits in decode more than two cycles (one for a write, one for a
+  conflict), the output queue never overflows, and no write is performed
+  while the barrier of the previous one is busy.
+- Deadlock: from every reachable state, the stages, the queue and the ``cmd_``
+  flops can drain and the ring engine can return to idle.
+- Coverage: seven cover properties must each be reached, among them a write
+  that stalls a lookup, a conflicting pair behind a write, lookups from
+  before and after a write in flight together, and a barrier that waits on
+  ``cmd_ready``.
+
+Left out
+~~~~~~~~
+
+- The domain banks. Every lookup reads one bank. A domain write makes the same
+  claim and goes through the same barrier, so it stalls a lane exactly as a
+  stream write does.
+- A write to a bank that no lane needs, since with one bank every lookup meets
+  every write. A command that traps in decode reads no bank, which still
+  gives the case of design review finding R2 (lane 1 must wait for a stalled
+  lane 0).
+- Dispatch, the buffer read and the skid. Dispatch offers a pair whenever
+  ``lane_ready`` is high and credits allow, and never for a stopped guest. In
+  the design a few commands of a guest that has just stopped can still reach
+  decode, and retire discards them like those already in the lanes.
+- The credit loop. A credit is free again in the cycle in which its command
+  leaves, traps or is discarded, which is earlier than in the design.
+- The full credit count. With four credits the model found no error in
+  3,147,391 states but took 361 s with two threads, past the limit, so it
+  runs with three. A pair can then still wait at ``cmd_`` while a younger
+  command is looked up. The queue is not banked by parity in the model, so an
+  odd depth is allowed.
+- Opcode, reserved-field and fetch checks are one trap in decode. The trap
+  register, trap log and trap port, doorbells, enable, disable, head writes,
+  resets and the bitmap clear are outside the model. A resume takes effect
+  between edges once its guest has nothing in flight.
+- A ring request can enter decode in the cycle right after the previous
+  answer, one cycle earlier than the ring engine allows.
+
+Findings
+~~~~~~~~
+
+The model found no counterexample on the pipeline as specified. These points
+needed a decision or came up on the way:
+
+- Barrier mark. The last read granted before a write is performed reaches the
+  verdict register in the cycle after ``write_done`` and is kept there. The
+  mark is taken in the second cycle after ``write_done``, so it has one cycle
+  of margin, and the model also passes with the mark one cycle earlier. With
+  the mark taken at ``write_done`` the model fails (planted fault early mark
+  below). In that trace a write grants guest 0 a stream, guest 0's lookup is
+  granted in the cycle before a second write is performed, the mark counts
+  no kept command because that lookup is still in the return stage, and the
+  second write is answered while ``cmd_ready`` holds the command at the
+  ``cmd_`` flops.
+- ``lane_ready`` after a taken write. Since ``lane_ready`` is registered, it
+  must be low in the cycle that performs a write whenever decode will still
+  hold a lane then. Without that term the model fails (planted fault ready
+  after write): the lane stalled by the write is overwritten by the next
+  pair.
+- Refusal during a conflict. The lookup takes no write while a conflicting
+  pair waits in decode. With that condition removed the model still passes,
+  because it matters only after a write was performed in the cycle before,
+  and the ring engine answers each write before it starts the next. We keep
+  it, since it bounds the wait in decode within the lookup alone.
+- A write counts as answered at the edge that ends the acknowledge wait. A
+  command that leaves at ``cmd_`` at that same edge counts as left before the
+  answer.
+
 Check of the check
 ------------------
 
-``make model-faults`` edits a copy of the model and requires each copy to fail.
-Neither fault is in the committed model.
+``make model-faults`` edits a copy of one model and requires each copy to
+fail. None of the faults is in the committed models. The last three are
+edits of the pipeline model, and all five were caught in 34 s.
 
 .. list-table::
    :header-rows: 1
@@ -189,12 +347,25 @@ Neither fault is in the committed model.
    * - narrow epoch
      - epoch of one bit
      - caught after a pick of index 0, a backwards doorbell that stops the guest, a disable and the beat (beat lands outside the reserved slots)
+   * - early mark
+     - the barrier takes its mark at ``write_done``
+     - caught after a write that grants guest 0 a stream, a lookup of guest 0 granted at the edge that takes a second write, and ``cmd_ready`` low once the command reaches the ``cmd_`` flops (the second write is answered with that command still there)
+   * - ready after write
+     - ``lane_ready`` ignores a write taken with a lane left in decode
+     - caught after a lookup enters decode at the edge that takes a write, which stalls it in the next cycle while ``lane_ready`` is high (the lane is lost)
+   * - lane one passes
+     - lane 1 is granted whenever lane 0 holds no conflict with it
+     - caught after a pair of guest 0 (a lookup, then a command that traps in decode) enters decode at the edge that takes a write. Lane 1 goes ahead of the stalled lane 0 and traps first (command retires ahead of an older one)
 
 Bench cases
 -----------
 
-Each counterexample and each decision above has a bench case. The sizes are
-the design's, so the ring indices differ from the traces.
+Each counterexample and each decision of the message model has a bench case.
+The sizes are the design's, so the ring indices differ from the traces. The
+pipeline model found no counterexample. Its barrier findings are carried by
+B6, and the other two by the lookup's assertions
+``take_only_when_stage_empties`` and ``lane_one_never_before_lane_zero``,
+which every bench run of ``make sim`` checks.
 
 .. list-table::
    :header-rows: 1

@@ -244,6 +244,20 @@ written back, so it is eligible again four cycles after its grant. One
 guest therefore gets at most one read every fourth cycle, 0.5 commands a
 cycle. This is checked against the supply bound under `Throughput`_.
 
+A doorbell reaches the pick through the doorbell stages. Counting its
+transfer as cycle 0, cycle 1 reads the guest's state, cycle 2 checks the
+range, cycle 3 writes the tail and cycle 4 registers the guest's
+eligibility from the new tail, so the pick can grant the guest in cycle 5.
+On an idle block the read is then at the AR port 4 cycles after the grant,
+and with ``axi_arready`` high its handshake comes 9 cycles after the
+doorbell's transfer. A doorbell also holds its guest out of the fetch pick
+in cycles 3 and 4, while its tail is checked and written. A guest that
+still has commands to fetch can therefore see its next grant move by up to
+two cycles. The pointers bench run (``make sim``) rings every guest on an
+idle block, once for four commands and 6 cycles later for four more, and
+requires the reads at exactly 9, 15, 19 and 23 cycles after the first
+doorbell. All 48 guests meet it.
+
 A returning beat lands in a register at the pins. The next stage reads the
 tracker entry by ARID and registers the epoch verdict, and the buffer write
 and the slot valid bits follow from those registers at the next edge. A
@@ -780,20 +794,40 @@ Protocol model
 
 The command protocol (guest order, trap, discard, resume, stale beats) is
 model-checked in Murphi at two guests, the smallest size at which requests
-collide. The model lies in ``model/murphi/`` and runs with ``make model``,
-outside CI. It checks data, order, unexpected messages and deadlock, and the
-Linen-CFE protocol model describes it, its sizes and what it leaves out.
+collide. The models lie in ``model/murphi/`` and run with ``make model``,
+outside CI. The message model checks data, order, unexpected messages and
+deadlock. The ownership write barrier is checked in a second model, which
+follows the lanes, the bitmap bank, retire and the ring engine's write cycle
+by cycle, with one stream bank of two rows and three output credits. The
+Linen-CFE protocol model describes both, their sizes and what they leave out.
 
 ``make model`` at commit 41f8aff found no error in 4,784,469 states
 (44,908,093 rules fired, 159 s with the liveness pass). Bitmap writes and
-their acknowledge are left out, because the model with them ran past the
-five-minute limit. The ownership write barrier is therefore covered by the
-ring and backpressure bench runs only. Resets, the register ring crossing,
-bank conflicts and guests at or above ``NUM_GUESTS`` are outside the model
-too.
+their acknowledge are left out of the message model, because it ran past the
+five-minute limit with them. ``make model`` with two threads found no error
+in either model: 4,784,469 states in 205 s for the message model and 473,123
+states (1,506,507 rules fired) in 42 s for the pipeline model. Resets, the
+register ring crossing and guests at or above ``NUM_GUESTS`` are outside both
+models, and the pipeline model leaves out the domain banks.
 
-The model found two faults in the head write as first stated, each with a
-counterexample, and both fixes are in the interface and the RTL:
+The pipeline model found no counterexample. It fixed three points of the
+ownership write that the plan had left open:
+
+- The barrier's mark is the count of commands kept up to the second cycle
+  after ``write_done``. The last read granted before the write is kept in the
+  first cycle after ``write_done``, so the mark has one cycle of margin. A
+  mark taken at ``write_done`` lets the write be answered while that command
+  still waits at ``cmd_``.
+- ``lane_ready`` is registered, so it is low in the cycle that performs a
+  write whenever decode will still hold a lane then. Otherwise the lane that
+  the write stalls is overwritten.
+- The lookup's refusal of a write while a conflicting pair waits in decode is
+  not needed for ownership or order, since the ring engine answers each write
+  before it starts the next. It is kept because it holds the wait in decode
+  to two cycles within the lookup alone.
+
+The message model found two faults in the head write as first stated, each
+with a counterexample, and both fixes are in the interface and the RTL:
 
 - A head write was accepted when (tail - new head) was at most the ring
   size, which let the head move back by up to a ring, so commands were

@@ -5,7 +5,7 @@
 MODEL_BUILD := build/model
 MODEL_SOURCES := $(wildcard model/murphi/*.m)
 MODEL_TIME_LIMIT := 300
-MODEL_THREADS := 4
+MODEL_THREADS := 2
 
 # verifier build, $(1) is the source and $(2) the name
 model_run = mkdir -p $(MODEL_BUILD) \
@@ -39,21 +39,27 @@ model: model-install
 	exit $$failed
 
 # PLANTED FAULTS
-# Each fault is a sed edit of a copy of the model, and the copy must fail.
+# Each fault is a sed edit of a copy of one model, and the copy must fail.
 MODEL_FAULT_two_halves := s/if k < tracker\[t\]\.count then/if true then/
 MODEL_FAULT_narrow_epoch := s/^  EPOCHS: 3;/  EPOCHS: 2;/
-MODEL_FAULTS := two_halves narrow_epoch
+MODEL_FAULT_early_mark := s/^  if barrier_delay\[1\] then/  if write_done then/
+MODEL_FAULT_ready_after_write := s/ & !(write_accept & (next_valid\[0\] | next_valid\[1\]))//
+MODEL_FAULT_lane_one_passes := s/(grant\[0\] & !conflict)/!conflict/
+MODEL_FAULTS := two_halves narrow_epoch early_mark ready_after_write lane_one_passes
 
 model-faults: model-install
 	@failed=0; \
 	for fault in $(MODEL_FAULTS); do \
 	  case $$fault in \
-	    two_halves) edit='$(MODEL_FAULT_two_halves)' ;; \
-	    narrow_epoch) edit='$(MODEL_FAULT_narrow_epoch)' ;; \
+	    two_halves) edit='$(MODEL_FAULT_two_halves)'; name=cfe_protocol ;; \
+	    narrow_epoch) edit='$(MODEL_FAULT_narrow_epoch)'; name=cfe_protocol ;; \
+	    early_mark) edit='$(MODEL_FAULT_early_mark)'; name=cfe_ownership ;; \
+	    ready_after_write) edit='$(MODEL_FAULT_ready_after_write)'; name=cfe_ownership ;; \
+	    lane_one_passes) edit='$(MODEL_FAULT_lane_one_passes)'; name=cfe_ownership ;; \
 	  esac; \
 	  mkdir -p $(MODEL_BUILD); \
-	  sed -e "$$edit" model/murphi/cfe_protocol.m > $(MODEL_BUILD)/fault_$$fault.m; \
-	  if cmp -s model/murphi/cfe_protocol.m $(MODEL_BUILD)/fault_$$fault.m; then \
+	  sed -e "$$edit" model/murphi/$$name.m > $(MODEL_BUILD)/fault_$$fault.m; \
+	  if cmp -s model/murphi/$$name.m $(MODEL_BUILD)/fault_$$fault.m; then \
 	    echo "fault $$fault: FAIL, edit did not apply"; failed=1; continue; \
 	  fi; \
 	  $(call model_run,$(MODEL_BUILD)/fault_$$fault.m,fault_$$fault) || exit 1; \

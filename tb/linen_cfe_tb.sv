@@ -224,6 +224,10 @@ module linen_cfe_tb;
   longint pair_first_cycle;
   longint pair_last_cycle;
   logic   db_burst;            // db_ready must stay high while doorbells wait
+  longint db_last_cycle;       // core cycle of the last doorbell transfer
+  int     db_transfers;
+  int     ar_watch_guest;      // AR handshakes of this guest go to ar_log
+  longint ar_log [$];
 
   // MODEL CASES
   logic [95:0]  case_bitmaps   [0:255];
@@ -565,6 +569,9 @@ module linen_cfe_tb;
     pair_first_cycle = -1;
     pair_last_cycle = -1;
     db_burst = 1'b0;
+    db_last_cycle = 0;
+    db_transfers = 0;
+    ar_watch_guest = -1;
     cmd_held = 1'b0;
     cmd_held_valid = '0;
     cmd_held_data = '0;
@@ -700,8 +707,9 @@ module linen_cfe_tb;
       latency_note_read(g, index + 15'd1, cycle);
   endtask
 
-  // A validated command above the limit fails the run here. A trapped one is
-  // only counted into the figure, which scripts/check_latency.py judges.
+  // Every command outside the exclusions, validated or trapped, is held to
+  // the limit by an assertion here. The figure also goes to
+  // scripts/check_latency.py.
   task automatic latency_at_pins(input logic [5:0] g, input logic [14:0] index, input logic trapped,
                                  input logic ambiguous);
     int     key = latency_key(g, index);
@@ -723,17 +731,19 @@ module linen_cfe_tb;
     else if (latency_cmd_hold_cycle >= read_cycle - CMD_DRAIN_WINDOW
              || (trapped && latency_trap_hold_cycle >= read_cycle - TRAP_DRAIN_WINDOW))
       latency_skip_pressure++;
-    else if (trapped) begin
-      latency_traps++;
-      if (cycles > latency_trap_max)
-        latency_trap_max = cycles;
-    end else begin
-      if (cycles > LATENCY_LIMIT)
-        fail($sformatf("guest %0d index %0d reached cmd_ %0d cycles after its buffer read in cycle %0d, above %0d",
-                       g, index, cycles, read_cycle, LATENCY_LIMIT));
-      latency_commands++;
-      if (cycles > latency_cmd_max)
-        latency_cmd_max = cycles;
+    else begin
+      buffer_to_pins: assert (cycles <= LATENCY_LIMIT)
+        else $error("guest %0d index %0d reached %s %0d cycles after its buffer read in cycle %0d, above %0d",
+                    g, index, trapped ? "trap_" : "cmd_", cycles, read_cycle, LATENCY_LIMIT);
+      if (trapped) begin
+        latency_traps++;
+        if (cycles > latency_trap_max)
+          latency_trap_max = cycles;
+      end else begin
+        latency_commands++;
+        if (cycles > latency_cmd_max)
+          latency_cmd_max = cycles;
+      end
     end
     latency_read.delete(key);
     latency_near_conflict.delete(key);
@@ -754,6 +764,90 @@ module linen_cfe_tb;
     $display("FIGURE buffer_to_pin_max_cycles %0d", latency_cmd_max > latency_trap_max ? latency_cmd_max : latency_trap_max);
     $display("FIGURE buffer_to_pin_commands %0d", latency_commands + latency_traps);
   endtask
+
+  // DESIGN STATE CHECKS
+  // Like the latency probe, these read guest and trap state inside the
+  // design, so make sim alone builds them. They sample at the falling edge,
+  // after every register of the rising edge has settled, and are idle until
+  // the core has been through a reset.
+  localparam int PROBE_GUESTS = 48;     // NUM_GUESTS of the top as built
+  localparam int OUTPUT_CREDITS = 22;
+
+  logic        probe_armed    [PROBE_GUESTS];   // stopped by a command trap, record written
+  logic [14:0] probe_index    [PROBE_GUESTS];
+  logic [4:0]  probe_pipeline [PROBE_GUESTS];
+  logic        probe_stopped  [PROBE_GUESTS];
+  int          probe_pipeline_max;
+
+  initial begin
+    probe_pipeline_max = 0;
+    for (int g = 0; g < PROBE_GUESTS; g++) begin
+      probe_armed[g] = 1'b0;
+      probe_index[g] = '0;
+      probe_pipeline[g] = '0;
+      probe_stopped[g] = 1'b0;
+    end
+  end
+
+  function automatic logic probe_on();
+    return core_phase >= 2;
+  endfunction
+
+  always @(negedge core_clk) begin
+    logic [4:0] pipeline;
+    logic       stopped;
+    logic       recorded;
+    int         change;
+    if (!probe_on()) begin
+      for (int g = 0; g < PROBE_GUESTS; g++) begin
+        probe_armed[g] = 1'b0;
+        probe_pipeline[g] = '0;
+        probe_stopped[g] = 1'b0;
+      end
+    end else begin
+      for (int g = 0; g < PROBE_GUESTS; g++) begin
+        pipeline = dut.u_guest.in_pipeline[g];
+        stopped = dut.u_guest.stopped[g];
+
+        // In-pipeline count: at most the output credits, and it moves by at
+        // most two up (one pair) or five down (two leaves, two discards and
+        // the trapping command), so a wrap of the five bits shows.
+        change = int'(pipeline) - int'(probe_pipeline[g]);
+        pipeline_never_wraps: assert (int'(pipeline) <= OUTPUT_CREDITS && change >= -5 && change <= 2)
+          else $error("guest %0d in-pipeline count went from %0d to %0d (output credits %0d)",
+                      g, probe_pipeline[g], pipeline, OUTPUT_CREDITS);
+        if (int'(pipeline) > probe_pipeline_max)
+          probe_pipeline_max = int'(pipeline);
+
+        // Head at the trapping command once the older commands have left
+        if (probe_armed[g] && probe_stopped[g] && !stopped)
+          probe_armed[g] = 1'b0;
+        recorded = dut.u_trap.record_valid && int'(dut.u_trap.record_guest) == g
+                   && dut.u_trap.record_cause != CAUSE_TAIL;
+        if (recorded) begin
+          probe_armed[g] = 1'b1;
+          probe_index[g] = dut.u_trap.record_index;
+        end
+        if (probe_armed[g] && pipeline == 5'd0 && (recorded || probe_pipeline[g] != 5'd0))
+          head_at_trap_index: assert (dut.u_guest.head_ptr[g] == probe_index[g])
+            else $error("guest %0d: head %0d when its in-pipeline count reached zero, trap record index %0d",
+                        g, dut.u_guest.head_ptr[g], probe_index[g]);
+
+        probe_pipeline[g] = pipeline;
+        probe_stopped[g] = stopped;
+      end
+    end
+  end
+
+  // No beat fills a slot of a guest that is disabled or stopped
+  for (genvar g = 0; g < PROBE_GUESTS; g++) begin : g_slot_check
+    always @(negedge core_clk)
+      if (probe_on())
+        no_fill_when_not_running: assert (dut.u_guest.g_guest[g].slot_valid_q == 8'd0
+                                          || (dut.u_guest.enabled[g] && !dut.u_guest.stopped[g]))
+          else $error("guest %0d: slot valid bits %b while enabled %b and stopped %b", g,
+                      dut.u_guest.g_guest[g].slot_valid_q, dut.u_guest.enabled[g], dut.u_guest.stopped[g]);
+  end
 `endif
 
   // CORE DOMAIN MONITOR
@@ -845,6 +939,8 @@ module linen_cfe_tb;
     if ((axi_araddr & ~48'((1 << (g_size_code[g] + 4)) - 1)) != g_base[g])
       fail($sformatf("AR address %h outside the ring of guest %0d (base %h, %0d entries)",
                      axi_araddr, g, g_base[g], ring_entries(g)));
+    if (int'(g) == ar_watch_guest)
+      ar_log.push_back(core_cycle);
     id_guest[axi_arid] = g;
     id_valid[axi_arid] = 1'b1;
     g_reads[g]++;
@@ -1030,6 +1126,8 @@ module linen_cfe_tb;
       doorbell_accepted(db_guest, db_tail);
       void'(db_queue.pop_front());
       db_first_cycle = 1'b0;
+      db_last_cycle = core_cycle;
+      db_transfers++;
     end
     if (db_queue.size() != 0) begin
       db_valid <= 1'b1;
@@ -1488,6 +1586,10 @@ module linen_cfe_tb;
     num_guests = int'(word[6:0]);
     if (num_guests < 48 || num_guests > 64 || word[63:7] != '0)
       fail($sformatf("NODE_INFO %h: NUM_GUESTS outside 48 to 64", word));
+`ifdef CFE_LATENCY_PROBE
+    if (num_guests != PROBE_GUESTS)
+      fail($sformatf("the state checks are built for %0d guests, NODE_INFO gives %0d", PROBE_GUESTS, num_guests));
+`endif
     check_node_status(1'b1);
   endtask
 
@@ -1547,6 +1649,7 @@ module linen_cfe_tb;
     $display("run %s: %0d commands left, %0d traps, %0d core cycles", test_name, commands_left, traps_seen, core_cycle);
 `ifdef CFE_LATENCY_PROBE
     latency_report();
+    note($sformatf("highest in-pipeline count of a guest: %0d", probe_pipeline_max));
 `endif
     $display("BENCH PASS");
     $finish;
@@ -2224,17 +2327,105 @@ module linen_cfe_tb;
 
   endtask
 
+  // Fetch timing of a lone guest on an idle block, from the block
+  // specification: the grant comes 5 cycles after the doorbell's transfer and
+  // its read 4 cycles after the grant, a picked guest waits 4 cycles for its
+  // next grant, and a doorbell holds its guest out of the pick in the third
+  // and fourth cycles after its transfer.
+  localparam int DOORBELL_TO_GRANT = 5;
+  localparam int GRANT_TO_AR = 4;
+  localparam int GRANT_INTERVAL = 4;
+  localparam int DOORBELL_HOLD_FIRST = 3;
+  localparam int DOORBELL_HOLD_LAST = 4;
+
+  // Every guest in turn gets a doorbell for four commands and, 6 cycles
+  // later, one for four more. The second doorbell's hold falls on the cycle
+  // in which the guest could take its second grant, so that grant moves two
+  // cycles later. Each AR handshake of the guest must come at the predicted
+  // cycle.
+  task automatic doorbell_timing();
+    longint      doorbell_at [2];
+    logic [14:0] tail_at [2];
+    longint      expected [$];
+    longint      last_grant;
+    logic [14:0] fetch;
+    logic [14:0] seen_tail;
+    logic        held;
+    int          transfers;
+    string       got;
+    string       wanted;
+    fabric_latency_min = 12;
+    fabric_latency_max = 12;
+    fabric_arready_percent = 100;
+    cmd_ready_mode = 0;
+    for (int g = 0; g < num_guests; g++) begin
+      setup_guest(g, 4);
+      ar_log.delete();
+      ar_watch_guest = g;
+      for (int k = 0; k < 2; k++) begin
+        @(negedge core_clk);
+        while (k == 1 && core_cycle < doorbell_at[0] + 4)
+          @(negedge core_clk);
+        transfers = db_transfers;
+        post(g, 4, 0);
+        while (db_transfers == transfers)
+          @(negedge core_clk);
+        doorbell_at[k] = db_last_cycle;
+        tail_at[k] = g_posted[g];
+      end
+      if (doorbell_at[1] - doorbell_at[0] != 6)
+        fail($sformatf("guest %0d: second doorbell %0d cycles after the first, the case needs 6",
+                       g, doorbell_at[1] - doorbell_at[0]));
+      drain(600);
+      ar_watch_guest = -1;
+
+      // predicted grants
+      expected.delete();
+      fetch = '0;
+      last_grant = -1000;
+      for (longint c = doorbell_at[0]; c < doorbell_at[0] + 60; c++) begin
+        seen_tail = fetch;
+        held = 1'b0;
+        for (int k = 0; k < 2; k++) begin
+          if (c >= doorbell_at[k] + DOORBELL_TO_GRANT)
+            seen_tail = tail_at[k];
+          if (c == doorbell_at[k] + DOORBELL_HOLD_FIRST || c == doorbell_at[k] + DOORBELL_HOLD_LAST)
+            held = 1'b1;
+        end
+        if (seen_tail != fetch && c >= last_grant + GRANT_INTERVAL && !held) begin
+          expected.push_back(c + GRANT_TO_AR);
+          fetch = fetch + ((!fetch[0] && seen_tail - fetch >= 15'd2) ? 15'd2 : 15'd1);
+          last_grant = c;
+        end
+      end
+
+      got = "";
+      wanted = "";
+      foreach (ar_log[i])
+        got = {got, $sformatf(" %0d", ar_log[i] - doorbell_at[0])};
+      foreach (expected[i])
+        wanted = {wanted, $sformatf(" %0d", expected[i] - doorbell_at[0])};
+      if (got != wanted)
+        fail($sformatf("guest %0d: AR handshakes at cycles%s after the first doorbell, expected%s", g, got, wanted));
+      control_expect(g, 2, STATUS_OK);
+    end
+    note($sformatf("doorbell to AR on an idle block: %0d cycles for each of %0d guests, reads at%s with a second doorbell 6 cycles later",
+                   DOORBELL_TO_GRANT + GRANT_TO_AR, num_guests, wanted));
+  endtask
+
   task automatic run_pointers();
     longint latency;
     int g;
     rr_node_id = 2'd1;
-    watchdog_cycles = 40000;
-    fabric_latency_min = 4;
-    fabric_latency_max = 24;
+    watchdog_cycles = 60000;
     auto_handle = 1'b0;
     load_cases();
     start(100.0);
     grant_pools(guest_range(0, num_guests));
+    doorbell_timing();
+    fabric_latency_min = 4;
+    fabric_latency_max = 24;
+    fabric_arready_percent = 100;
 
     doorbell_scenarios(9);
 
@@ -2706,9 +2897,32 @@ module linen_cfe_tb;
     cmd_ready_mode = 1;
     trap_ready_mode = 1;
     drain(12000);
+    pipeline_fill(1);
     audit_guests(active);
     check_node_status(1'b1);
     finish_pass();
+  endtask
+
+  // One guest alone with cmd_ready held low: eight commands wait in its
+  // slots and the output credits hold the rest, so its in-pipeline count
+  // reaches the credits.
+  task automatic pipeline_fill(input int g);
+    logic [63:0] word;
+    fabric_slow_ids = '0;
+    fabric_latency_min = 10;
+    fabric_latency_max = 20;
+    fabric_arready_percent = 100;
+    control_expect(g, 2, STATUS_OK);
+    wait_drained(g, word);
+    setup_guest(g, 5);
+    cmd_ready_mode = 3;
+    post(g, 30, 0);
+    wait_core(300);
+    read_status(g, word);
+    if (word[11:8] != 4'd8 || word[15:12] != 4'd0 || word[20:16] != 5'd22)
+      fail($sformatf("GUEST_STATUS %h of guest %0d with cmd_ready low: expected 8 buffered and 22 in the pipeline", word, g));
+    cmd_ready_mode = 1;
+    drain(2000);
   endtask
 
   // RESETS
@@ -2811,13 +3025,34 @@ module linen_cfe_tb;
     end
   endtask
 
+  // Core cycles from the node taking an own request to its response at the
+  // ring output, the span over which the reset runs step a reset.
+  task automatic crossing_length(input logic [15:0] address, input logic [63:0] data, output int cycles);
+    int          ticket;
+    longint      taken_cycle;
+    logic [87:0] packet;
+    logic        delivered;
+    ticket = u_ring.queue_request({OP_WRITE, 2'b00, rr_node_id, address, data});
+    while (u_ring.own_in_flight() == 0)
+      @(posedge core_clk);
+    taken_cycle = core_cycle;
+    while (!u_ring.answered(ticket))
+      @(posedge core_clk);
+    cycles = int'(core_cycle - taken_cycle);
+    u_ring.collect(ticket, packet, delivered);
+    if (!delivered || packet[83:82] != STATUS_OK)
+      fail($sformatf("ring write to %h answered %h", address, packet));
+    note($sformatf("a ring write to %h is answered %0d core cycles after the node takes it", address, cycles));
+  endtask
+
   task automatic run_reset_core();
     logic [63:0]  active;
     logic [1:0]   status;
     logic [63:0]  word;
     logic         delivered;
+    int           crossing;
     rr_node_id = 2'd2;
-    watchdog_cycles = 45000;
+    watchdog_cycles = 100000;
     auto_handle = 1'b0;
     start(100.0);
     active = guest_spread(3, 5);
@@ -2832,7 +3067,8 @@ module linen_cfe_tb;
     core_reset_in_traffic(80.0, 13);
 
     // core reset stepped cycle by cycle across the crossing of one ring request
-    for (int offset = 0; offset < 36; offset++) begin
+    crossing_length(16'h0001, '1, crossing);
+    for (int offset = 0; offset <= crossing; offset++) begin
       note($sformatf("core reset %0d cycles after a bitmap write entered the node", offset));
       fork
         begin
@@ -2864,8 +3100,9 @@ module linen_cfe_tb;
     logic [63:0] word;
     logic        delivered;
     longint      left_before;
+    int          crossing;
     rr_node_id = 2'd1;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     auto_handle = 1'b0;
     ring_foreign_percent = 20;
     start(100.0);
@@ -2898,7 +3135,8 @@ module linen_cfe_tb;
     // rr_clk cycle, across the crossing of a bitmap write. The write
     // repeats the row's value, and a phantom write of zeros to stream 0 would
     // make the traffic trap.
-    for (int offset = 0; offset < 60; offset += 2) begin
+    crossing_length(16'h0001, stream_owner[1], crossing);
+    for (int offset = 0; offset <= crossing + 1; offset += 2) begin
       fork
         begin
           logic [1:0]  step_status;
@@ -2995,6 +3233,104 @@ module linen_cfe_tb;
     finish_pass();
   endtask
 
+  // Each reset alone from the random start, both together with a transfer
+  // offered at every input from the first cycle after they end, and both
+  // together in each core cycle of a register crossing.
+  task automatic run_reset_steps();
+    logic [63:0]  active;
+    logic [1:0]   status;
+    logic [63:0]  word;
+    logic         delivered;
+    logic [47:0]  base;
+    int           crossing;
+    rr_node_id = 2'd0;
+    watchdog_cycles = 90000;
+    auto_handle = 1'b0;
+    active = guest_spread(2, 7);
+
+    // Core alone, with the ring domain left in its random start state: the
+    // ring pin rises before the first rr_clk edge. The ring then resets alone
+    // while the core clears its bitmaps, when the core answers every request
+    // NOT_READY, so nothing from the ring's random state reaches the guests.
+    rst_ring_n = 1'b1;
+    #80.0;
+    rst_core_n = 1'b1;
+    wait_core(60);
+    if (core_phase != 2)
+      fail($sformatf("core in phase %0d after its first reset, expected the bitmap clear", core_phase));
+    ring_reset(80.0);
+    if (core_phase != 2)
+      fail("the bitmap clear ended before the ring reset did");
+    bring_up();
+    quiet_traffic(active);
+    wait_core(800);
+    stop_traffic();
+    cmd_ready_mode = 0;
+    drain(3000);
+    audit_guests(active);
+
+    // Both together, with a doorbell, a beat and a ring request offered from
+    // the first cycle after the release. The beat finds no read outstanding
+    // and the doorbell names a guest at or above NUM_GUESTS, so both are
+    // dropped and counted, and the request is answered NOT_READY.
+    @(negedge core_clk);
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    clear_core_model();
+    db_queue.push_back({6'd63, 15'd7});
+    db_first_cycle = 1'b1;
+    #80.0;
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+    u_fabric.inject_beat(5'd9);
+    exp_beats_dropped = 1;
+    u_ring.access(OP_READ, ADDR_NODE_INFO, '0, status, word, delivered);
+    if (!delivered || status != STATUS_NOT_READY)
+      fail($sformatf("ring read in the first cycle after both resets answered %0d (delivered %b), expected NOT_READY",
+                     status, delivered));
+    bring_up();
+    if (db_first_cycle)
+      fail("doorbell held from the first cycle after both resets was never taken");
+
+    base = make_base(5, 5);
+    crossing_length(16'h1000 + 16'(4 * 5), {12'd0, 4'd5, base}, crossing);
+
+    // Both together in each core cycle of the crossing. The write may be
+    // performed before the reset or lost, but never after the release, when
+    // RING_BASE of the guest must read 0.
+    for (int offset = 0; offset <= crossing; offset++) begin
+      fork
+        begin
+          logic [1:0]  step_status;
+          logic [63:0] step_word;
+          logic        step_delivered;
+          u_ring.access(OP_WRITE, 16'h1000 + 16'(4 * 5), {12'd0, 4'd5, base}, step_status, step_word, step_delivered);
+          if (step_delivered && step_status != STATUS_OK && step_status != STATUS_ERROR)
+            fail($sformatf("ring base write across both resets at offset %0d answered %0d", offset, step_status));
+        end
+      join_none
+      while (u_ring.own_in_flight() == 0)
+        @(posedge core_clk);
+      wait_core(offset);
+      reset_both(80.0);
+      bring_up();
+      ring_read(16'h1000 + 16'(4 * 5), word);
+      if (word != 64'd0)
+        fail($sformatf("RING_BASE %h of guest 5 after both resets at offset %0d: the write was performed after the release",
+                       word, offset));
+    end
+    note($sformatf("both resets stepped over %0d core cycles of a crossing", crossing + 1));
+
+    quiet_traffic(active);
+    wait_core(800);
+    stop_traffic();
+    cmd_ready_mode = 0;
+    drain(3000);
+    audit_guests(active);
+    check_node_status(1'b1);
+    finish_pass();
+  endtask
+
   // MAIN
   // One initial block a run, so that each compiles as its own coroutine.
   initial begin
@@ -3013,7 +3349,7 @@ module linen_cfe_tb;
     #0.1;
     $display("run %s with core_clk period %0.4f ns", test_name, core_period_ns);
     if (!(test_name inside {"workload", "peak", "conflict", "traps", "pointers", "ring", "reenable",
-                            "backpressure", "reset_core", "reset_ring", "reset_both"}))
+                            "backpressure", "reset_core", "reset_ring", "reset_both", "reset_steps"}))
       fail($sformatf("unknown test %s", test_name));
     fork
       handler_loop();
@@ -3033,5 +3369,6 @@ module linen_cfe_tb;
   initial begin #0.2; if (test_name == "reset_core") run_reset_core(); end
   initial begin #0.2; if (test_name == "reset_ring") run_reset_ring(); end
   initial begin #0.2; if (test_name == "reset_both") run_reset_both(); end
+  initial begin #0.2; if (test_name == "reset_steps") run_reset_steps(); end
 
 endmodule
