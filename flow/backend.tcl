@@ -40,14 +40,11 @@ proc save_backend {name} {
 # CONSTRAINTS
 # Once the tree exists the SDC ties the port budgets to the mean clock
 # arrival, so every stage after it reads the SDC with the tree flag set.
-# The clock wires are estimated on M5, where the tree is routed, instead of
-# the platform's 51 ohm/um average.
 proc read_backend_constraints {} {
-  global project_root platform_dir
+  global project_root
   set ::env(SIGNOFF_MODE) func
   read_sdc $project_root/constraints/linen_cfe.sdc
-  source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_parasitics
 }
 
 set backend_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}

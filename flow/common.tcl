@@ -44,14 +44,43 @@ proc save_stage {name} {
   file rename -force $flow_dir/$name.odb.tmp $flow_dir/$name.odb
 }
 
+# WIRE PARASITICS
+# With the platform's layer values, global route read backend-10's worst
+# setup path at SS 111 ps better than the extraction of its routed wires.
+# The layer values below are fitted to that extraction on the global
+# routes' own lengths, over the guest state's nets of five loads or more,
+# which carry the failing paths. The detailed router gives such nets a
+# third more vias than global routing, and the region is the most crowded
+# (runs/correlation-1.rst).
+# The vias keep the platform's values, because set_layer_rc -via also sets
+# the via resistance that the flow's own extraction reads, and that must
+# stay equal to sign-off's.
+proc set_wire_parasitics {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M2 -resistance 3.92e-02 -capacitance 1.78e-01
+  set_layer_rc -layer M3 -resistance 3.82e-02 -capacitance 1.71e-01
+  set_layer_rc -layer M4 -resistance 2.04e-02 -capacitance 2.13e-01
+  set_layer_rc -layer M5 -resistance 2.20e-02 -capacitance 2.12e-01
+  set_layer_rc -layer M6 -resistance 1.02e-02 -capacitance 2.14e-01
+  set_layer_rc -layer M7 -resistance 1.37e-02 -capacitance 2.09e-01
+
+  # Placement estimates have no vias, so the signal value carries them.
+  # The clock value is the wires alone on the clock nets of 50 um and
+  # more, since the global-route estimate already reads the tree slower
+  # than the extraction.
+  set_wire_rc -signal -resistance 3.76e-02 -capacitance 1.95e-01
+  set_wire_rc -clock -resistance 1.80e-02 -capacitance 1.77e-01
+}
+
 # CONSTRAINTS
 # The flow times the functional mode. CORE_PERIOD_PS moves core_clk for the
 # report against the faster revision's clock.
 proc read_constraints {} {
-  global project_root platform_dir
+  global project_root
   set ::env(SIGNOFF_MODE) func
   read_sdc $project_root/constraints/linen_cfe.sdc
-  source $platform_dir/setRC.tcl
+  set_wire_parasitics
 }
 
 # MACROS BY QUERY
