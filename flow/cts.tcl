@@ -88,17 +88,41 @@ proc centre_of {sinks} {
   return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
 }
 
+proc leaf_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+  }
+  return [to_um [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                           [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]]
+}
+
+# A leaf that spans more than the limit is cut whatever its estimated slew.
+# The router detours clock wires in the crowded guest rows: one leaf of nine
+# loads in 23 x 25 um (u_guest/g_guest[5], 22 ps at SS on the estimate) was
+# routed with 111 um of wire and reached 83 ps at TT.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set slow_leaves {}
+set judged {}
 foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] <= $leaf_slew_limit} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} {
     continue
   }
-  set net [[sta::sta_to_db_pin $pin] getNet]
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {[dict exists $judged [$net getName]] || $driver eq "NULL"
+      || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[get_property $pin slew_max] > $leaf_slew_limit || [leaf_span $net] > $leaf_span_limit} {
     dict set slow_leaves [$net getName] $net
+    dict set judged [$net getName] 1
   }
 }
 
@@ -148,7 +172,7 @@ dict for {name net} $slow_leaves {
     $buffer setPlacementStatus PLACED
   }
 }
-puts "cts: [dict size $slow_leaves] leaves over $leaf_slew_limit ps moved to their registers, $split_buffers buffers added"
+puts "cts: [dict size $slow_leaves] leaves over $leaf_slew_limit ps or $leaf_span_limit um cut, $split_buffers buffers added"
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM takes its clock from a buffer of its own, placed just outside
@@ -240,108 +264,188 @@ dict for {macro entries} $pins_of {
     [$buffer getName] [$parent getName] [to_um $best_distance]]
 }
 
-# LATE PORT REGISTERS
-# Port budgets count from the mean clock arrival, and a port register may sit
-# 46.3 ps from it at SS. The fill and trap registers lie on long branches
-# toward the south and west edges. A leaf that holds a port register more
-# than 40 ps after the mean moves up the tree to the net that feeds its
-# driver, one level a round and four rounds at most, passing only buffers
-# and never a clock gate. The SRAM buffers stay on their leaf's parent:
-# moved up, they loaded upper nets with long wires, and the register spread
-# at SS rose from 78.7 to 86.0 ps for 2.9 ns less hold TNS at FF.
-set port_register_lead 40.0
+# BRANCH BALANCE
+# The tree builder balances the gated branches against the free ones on its
+# own delay model, and at SS the mean arrivals of the gate groups came out
+# 74 ps apart, from 359 ps (the trap record gate, behind one of its delay
+# buffers) to 434 ps (guest head gates, behind seven). The branches are
+# balanced again on the timer's SS arrivals, a few rounds at most, into a
+# window whose top is a high percentile of the arrivals, so that a few late
+# registers do not set it. A branch with a sink before the window gets a
+# delay buffer at its input, as high in the tree as its latest sink allows,
+# so one buffer in front of a gate serves all of its registers. Late
+# branches are left as they are: moved up onto a shared upper net, a branch
+# took that net's long wire and came out later still.
+set balance_percentile 0.99
+set balance_window 24.0                ;# ps
+set balance_step 10.0                  ;# ps, least shortfall worth a buffer
+set balance_rounds 4
 
-proc move_up {buffer} {
-  set input [[$buffer findITerm A] getNet]
-  set driver [$input getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    return 0
-  }
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
-  return 1
-}
+# Delay cells by their SS delay from the kit's tables at 20 ps input slew
+# and 1.44 fF of load, about what a gate's clock pin and a short wire give.
+set delay_cells {BUFx3_ASAP7_75t_L 21.0 BUFx2_ASAP7_75t_L 25.0 BUFx5_ASAP7_75t_L 27.0 BUFx4_ASAP7_75t_L 32.0}
 
-proc slow_arrival {pin} {
+proc slow_arrival {pin clock} {
   dict for {key times} [clock_arrivals [lindex [$pin vertices] 0]] {
-    if {$key eq {slow core_clk}} {
+    if {$key eq [list slow $clock]} {
       return [sta::time_sta_ui [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]]
     }
   }
   return ""
 }
 
-set port_leaves {}
-dict for {name -} [port_registers] {
-  set clock_pin [[$block findInst $name] findITerm CLK]
-  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
-    set driver [[$clock_pin getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      dict lappend port_leaves [$driver getInst] [sta::find_pin $name/CLK]
+# The clock input of a tree cell.
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc tree_cell {inst} {
+  return [regexp {^(BUF|ICG)} [[$inst getMaster] getName]]
+}
+
+# Sinks of one clock with their SS arrival, and the tree above them: the
+# parent of each sink and tree cell is the cell that drives its clock input.
+proc clock_tree_of {clock} {
+  global tree_parent tree_children tree_sinks
+  array unset tree_parent
+  array unset tree_children
+  set tree_sinks {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [slow_arrival $pin $clock]
+    if {$arrival eq ""} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set tree_sinks $iterm $arrival
+    set node $iterm
+    while {![info exists tree_parent($node)]} {
+      set driver [[$node getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![tree_cell [$driver getInst]]} {
+        set tree_parent($node) ""
+        lappend tree_children() $node
+        break
+      }
+      set parent [clock_input [$driver getInst]]
+      set tree_parent($node) $parent
+      lappend tree_children($parent) $node
+      set node $parent
     }
   }
 }
 
-# The new buffers are legalized before any arrival is judged. Moves below
-# change only connections, so the places stay legal.
-detailed_placement
+# Earliest and latest sink arrival under each node.
+proc arrival_span {node} {
+  global tree_children tree_sinks span
+  if {[dict exists $tree_sinks $node]} {
+    set arrival [dict get $tree_sinks $node]
+    set span($node) [list $arrival $arrival]
+    return $span($node)
+  }
+  set early 1e9
+  set late -1e9
+  foreach child $tree_children($node) {
+    lassign [arrival_span $child] child_early child_late
+    set early [expr {min($early, $child_early)}]
+    set late [expr {max($late, $child_late)}]
+  }
+  set span($node) [list $early $late]
+  return $span($node)
+}
 
-set_propagated_clock [all_clocks]
-set previous_latest ""
-set last_moves {}
-for {set round 0} {1} {incr round} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-
-  set arrivals {}
-  foreach pin [all_registers -clock_pins] {
-    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      set arrival [slow_arrival $pin]
-      if {$arrival ne ""} {
-        lappend arrivals $arrival
+# Top down: an early branch takes the delay cell that brings its earliest
+# sink into the window without taking its latest past the top, or the most
+# it can take, and its children take the rest.
+proc plan_branch {node added} {
+  global tree_children span balance_top balance_window balance_step delay_cells delays
+  lassign $span($node) early late
+  set early [expr {$early + $added}]
+  set late [expr {$late + $added}]
+  set short [expr {$balance_top - $balance_window - $early}]
+  set room [expr {$balance_top - $late}]
+  set cell ""
+  if {$short >= $balance_step} {
+    foreach {master delay} $delay_cells {
+      if {$delay > $room} {
+        continue
+      }
+      if {$cell eq "" || ($cell_delay < $short && $delay > $cell_delay)
+          || ($delay >= $short && $delay < $cell_delay)} {
+        set cell $master
+        set cell_delay $delay
       }
     }
   }
-  set mean [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set lateness {}
-  set latest -1e9
-  dict for {leaf_buffer pins} $port_leaves {
-    set arrivals [lmap pin $pins {slow_arrival $pin}]
-    if {"" ni $arrivals} {
-      set late [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
-      dict set lateness $leaf_buffer $late
-      set latest [expr {max($latest, $late)}]
+  if {$cell ne ""} {
+    lappend delays $node $cell
+    set added [expr {$added + $cell_delay}]
+  }
+  if {[info exists tree_children($node)]} {
+    foreach child $tree_children($node) {
+      plan_branch $child $added
     }
   }
-  puts [format "cts: round %d, core_clk mean %.1f ps at SS, latest port register %+.1f ps" $round $mean $latest]
-
-  # A round that made the latest register later is taken back, since a
-  # moved leaf also loads the upper net with its wire.
-  if {[llength $last_moves] && $latest > $previous_latest} {
-    foreach {buffer net} $last_moves {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $net
-    }
-    puts "cts: round [expr {$round - 1}] taken back"
-    break
-  }
-  if {$round == 4} {
-    break
-  }
-
-  set last_moves {}
-  dict for {leaf_buffer late} $lateness {
-    set input [[$leaf_buffer findITerm A] getNet]
-    if {$late > $port_register_lead && [move_up $leaf_buffer]} {
-      lappend last_moves $leaf_buffer $input
-    }
-  }
-  puts "cts: [expr {[llength $last_moves] / 2}] leaves moved up"
-  if {![llength $last_moves]} {
-    break
-  }
-  set previous_latest $latest
 }
+
+proc insert_delay {iterm master_name} {
+  global block delay_buffers
+  incr delay_buffers
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] clkbuf_delay_$delay_buffers]
+  set delay_net [odb::dbNet_create $block clknet_delay_$delay_buffers]
+  $delay_net setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delay_net
+  $iterm connect $delay_net
+  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+# The new buffers are legalized before any arrival is judged.
+detailed_placement
+
+set_propagated_clock [all_clocks]
+set delay_buffers 0
+foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+  for {set round 0} {$round <= $balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    clock_tree_of $clock
+    set arrivals [lsort -real [dict values $tree_sinks]]
+    if {$round == 0} {
+      set balance_top [lindex $arrivals [expr {int($balance_percentile * ([llength $arrivals] - 1))}]]
+    }
+    puts [format "cts: %s round %d, %d sinks at SS from %.1f to %.1f ps, mean %.1f, window %.1f to %.1f" \
+      $clock $round [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] \
+      [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+      [expr {$balance_top - $balance_window}] $balance_top]
+    if {$round == $balance_rounds} {
+      break
+    }
+
+    array unset span
+    set delays {}
+    foreach root $tree_children() {
+      arrival_span $root
+      plan_branch $root 0.0
+    }
+    foreach {iterm master_name} $delays {
+      insert_delay $iterm $master_name
+    }
+    puts "cts: [expr {[llength $delays] / 2}] delay buffers"
+    if {![llength $delays]} {
+      break
+    }
+    detailed_placement
+  }
+}
+puts "cts: $delay_buffers delay buffers in all"
 estimate_parasitics -placement
 
 # LEGALIZE
