@@ -265,10 +265,70 @@ beat therefore never reaches the dispatch pick in the cycle in which it
 lands, and the 32-way tracker select and the epoch select by guest have a
 cycle of their own.
 
-Register accesses read a guest's state through a registered one-hot select
-of the guest, and the status and pointer words are registered after the
-select. The ring engine waits two cycles for them, which keeps the 48-way
-selects off the ring engine's paths.
+Status select
+~~~~~~~~~~~~~
+
+Register reads of RING_POINTERS and GUEST_STATUS, and guest control
+requests, read a guest's state through a registered one-hot select of the
+guest (``status_select``). The 48-way select is split over two register
+stages:
+
+- Each group of 16 guests is AND-ORed into a registered part of 65 bits
+  (head, tail and fetch pointers, flags, cause, occupancy and the two
+  counts).
+- The three parts are ORed into the status and pointer words, and into the
+  control request's reads, in the next cycle.
+
+No single-cycle path then carries both the select's fan-out and the select
+across the whole guest region. That path was the worst setup path of the
+routed base, -98.9 ps at SS (runs/backend-11.rst), and it is why the select
+changed after the RTL freeze. Groups of 16 rather than 8 keep the outline,
+as `Area and outline`_ shows. The first stage holds the fan-out, the AND
+and a 16-way OR, and the second a 3-way OR.
+
+A status read takes these core cycles, counted from the ring engine's
+accept (A):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step
+   * - A
+     - The request is accepted, and its address (``status_guest``) loads at
+       the edge
+   * - A+1
+     - Decode. The select loads.
+   * - A+2
+     - Execute. The parts load the guest's state of this cycle.
+   * - A+3
+     - First wait cycle. The words load.
+   * - A+4
+     - Second wait cycle. The response register takes the word.
+
+The ring engine's two wait cycles left one cycle spare while the select had
+one stage, and the part stage now uses it, so a status read still finishes
+4 cycles after its accept. A ring engine assertion fails a status read that
+finishes less than three edges after its address loads.
+
+A control request is taken in cycle T, and the select loads its guest at
+that edge. Stage 1 samples the guest's state into the parts in the first
+cycle, from T+1 on, in which doorbell stages 2 and 3, the pick mux stage
+and dispatch stage A are empty. It merges the parts into its read registers
+in the next cycle and decides in the cycle after, and stage 2 writes the
+guest one cycle later. ``control_done`` therefore rises 5 cycles after the
+take at the earliest, one cycle later than with a single select stage. No
+doorbell, fetch pick or dispatch pick starts while a request waits, and a
+guest with nothing outstanding has no event that changes its state, so the
+state checked by stage 1 holds from the sample to the write.
+
+Assertions in ``cfe_guest`` compare the merged parts in every cycle with
+the fields of the select's guest taken by index, check that stage 1 merges
+the parts of its own guest, and check at the decision that the enable and
+tail that it read still hold, as do head, stopped and a zero in-pipeline
+count when it read the guest idle, and zero reads outstanding and no trap
+record waiting when it read the guest quiet.
 
 Memories
 --------
@@ -458,6 +518,48 @@ from the guest state (about 560 cells a guest at 48 guests) and from 15,426
 flops against the 13,000 of the estimate. Since the RTL
 is frozen, the outline changes only with a later RTL change that a report,
 a review or a failing test calls for.
+
+The status select was split into two stages after the freeze (see `Status
+select`_), which adds a registered part of 65 bits for each group of guests.
+We ran ``make flow-synth`` on the change with three group sizes and counted
+the cells as the floorplan stage does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 22 22
+
+   * - Netlist
+     - Parts
+     - Flops
+     - Cells (um2)
+     - Core height (um)
+   * - Synthesis at 4e716e7
+     - none
+     - 15,426
+     - 10,827.7
+     - 189.0
+   * - Groups of 16 (the RTL)
+     - 3
+     - 15,622
+     - 10,936.5
+     - 189.0
+   * - Groups of 12
+     - 4
+     - 15,687
+     - 10,956.6
+     - 189.0
+   * - Groups of 8
+     - 6
+     - 15,817
+     - 10,988.6
+     - 189.54
+
+The core stays 189.0 um high while the cells come to at most 10,960.9 um2.
+The next row pair would take the die to 286.47 x 191.70 um (54,916 um2),
+above the 54,330 to 54,880 um2 of the outline's goal, which groups of 8
+would do. Groups of 12 would leave only 4.3 um2, so the RTL uses groups of
+16. Its cells and macros come to 24,722.7 um2, the core stays 283.5 x
+189.0 um, and the starting utilization is 48.0%.
 
 Keep-out
 ~~~~~~~~

@@ -363,46 +363,33 @@ module cfe_guest #(
 
   // STATUS SELECT
   // The ring engine holds status_guest for several cycles, so the select is
-  // registered first as one-hot, and the words are registered after. While a
-  // control request waits, the select follows its guest, and stage 1 of the
-  // request reads through it.
-  logic [5:0]            status_source;
-  logic [NUM_GUESTS-1:0] status_select;
-  logic                  status_enabled;
-  logic                  status_stopped;
-  logic                  status_waiting;
-  logic [3:0]            status_cause;
-  logic [3:0]            status_occupancy;
-  logic [3:0]            status_reads;
-  logic [4:0]            status_pipeline;
-  logic [14:0]           status_head;
-  logic [14:0]           status_tail;
-  logic [14:0]           status_fetch;
+  // registered first as one-hot. Each group of 16 guests is AND-ORed into a
+  // registered part, and the parts are ORed into the words and the control
+  // reads in the next cycle, so no single-cycle path carries both the select
+  // fan-out and the select across the whole guest region. Groups of eight
+  // would cost another 195 flops and grow the outline by a row pair. The
+  // words show the select's guest two edges after the select is loaded.
+  // While a control request waits, the select follows its guest, and stage 1
+  // of the request reads through it.
+  localparam int GROUP_SIZE = 16;
+  localparam int NUM_GROUPS = (NUM_GUESTS + GROUP_SIZE - 1) / GROUP_SIZE;
 
-  always_comb begin
-    status_enabled = 1'b0;
-    status_stopped = 1'b0;
-    status_waiting = 1'b0;
-    status_cause = '0;
-    status_occupancy = '0;
-    status_reads = '0;
-    status_pipeline = '0;
-    status_head = '0;
-    status_tail = '0;
-    status_fetch = '0;
-    for (int g = 0; g < NUM_GUESTS; g++) begin
-      status_enabled = status_enabled | (enabled[g] & status_select[g]);
-      status_stopped = status_stopped | (stopped[g] & status_select[g]);
-      status_waiting = status_waiting | (trap_waiting[g] & status_select[g]);
-      status_cause = status_cause | (cause[g] & {4{status_select[g]}});
-      status_occupancy = status_occupancy | (occupancy[g] & {4{status_select[g]}});
-      status_reads = status_reads | (reads_out[g] & {4{status_select[g]}});
-      status_pipeline = status_pipeline | (in_pipeline[g] & {5{status_select[g]}});
-      status_head = status_head | (head_ptr[g] & {15{status_select[g]}});
-      status_tail = status_tail | (tail_ptr[g] & {15{status_select[g]}});
-      status_fetch = status_fetch | (fetch_ptr[g] & {15{status_select[g]}});
-    end
-  end
+  logic [5:0]                  status_source;
+  logic [NUM_GUESTS-1:0]       status_select;
+  logic [NUM_GUESTS-1:0][64:0] guest_view;    // fields of each guest in word order
+  logic [NUM_GROUPS-1:0][64:0] group_view;
+  logic [NUM_GROUPS-1:0][64:0] status_part;   // one registered part per group
+  logic [64:0]                 status_view;
+  logic                        status_enabled;
+  logic                        status_stopped;
+  logic                        status_waiting;
+  logic [3:0]                  status_cause;
+  logic [3:0]                  status_occupancy;
+  logic [3:0]                  status_reads;
+  logic [4:0]                  status_pipeline;
+  logic [14:0]                 status_head;
+  logic [14:0]                 status_tail;
+  logic [14:0]                 status_fetch;
 
   assign status_source = control_take ? control_guest : (c1_valid ? c1_guest : status_guest);
 
@@ -413,6 +400,32 @@ module cfe_guest #(
       status_select <= decode_guest(status_source);
   end
 
+  // Group parts
+  always_comb begin
+    for (int g = 0; g < NUM_GUESTS; g++)
+      guest_view[g] = {in_pipeline[g], reads_out[g], occupancy[g], cause[g], trap_waiting[g], stopped[g],
+                       enabled[g], fetch_ptr[g], tail_ptr[g], head_ptr[g]};
+  end
+
+  always_comb begin
+    group_view = '0;
+    for (int g = 0; g < NUM_GUESTS; g++)
+      group_view[g / GROUP_SIZE] = group_view[g / GROUP_SIZE] | (guest_view[g] & {65{status_select[g]}});
+  end
+
+  always_ff @(posedge clk)
+    status_part <= group_view;
+
+  // Merge and words
+  always_comb begin
+    status_view = '0;
+    for (int k = 0; k < NUM_GROUPS; k++)
+      status_view = status_view | status_part[k];
+  end
+
+  assign {status_pipeline, status_reads, status_occupancy, status_cause, status_waiting, status_stopped,
+          status_enabled, status_fetch, status_tail, status_head} = status_view;
+
   always_ff @(posedge clk) begin
     status_word <= {43'd0, status_pipeline, status_reads, status_occupancy, status_cause, status_waiting,
                     (~status_enabled | status_stopped) & ((status_reads != 4'd0) | (status_pipeline != 5'd0)),
@@ -421,13 +434,16 @@ module cfe_guest #(
   end
 
   // CONTROL REQUESTS
-  // Stage 1 reads the guest through the status select once the doorbell
-  // stages, the pick mux stage and dispatch stage A are empty, and decides
-  // in the next cycle from the registered reads. The checked state cannot change meanwhile: no pick runs
-  // while a request waits, and a guest with nothing outstanding has no event
-  // that could change it.
+  // Stage 1 samples the guest into the status parts once the doorbell
+  // stages, the pick mux stage and dispatch stage A are empty. It merges the
+  // parts into the registered reads in the next cycle and decides in the
+  // cycle after. The checked state cannot change from the sample to the
+  // write in stage 2: no doorbell, pick or dispatch starts while a request
+  // waits, so those stages stay empty, and a guest with nothing outstanding
+  // has no event that could change it.
   logic        c1_valid_next;
-  logic        c1_read_now;
+  logic        c1_sample;
+  logic        c1_read_now;   // parts hold the sample
   logic        c1_read;
   logic [2:0]  c1_op;
   logic [14:0] c1_head;
@@ -454,7 +470,7 @@ module cfe_guest #(
 
   assign control_ready = control_ready_q;
   assign control_take = control_valid & control_ready_q;
-  assign c1_read_now = c1_valid & ~c1_read & ~s2_valid & ~s3_valid & ~select_valid & ~dispatch_valid;
+  assign c1_sample = c1_valid & ~c1_read_now & ~c1_read & ~s2_valid & ~s3_valid & ~select_valid & ~dispatch_valid;
   assign c1_advance = c1_valid & c1_read;
   assign c1_valid_next = control_take | (c1_valid & ~c1_advance);
 
@@ -492,6 +508,7 @@ module cfe_guest #(
   always_ff @(posedge control_clock) begin
     if (!rst_n) begin
       c1_valid <= 1'b0;
+      c1_read_now <= 1'b0;
       c1_read <= 1'b0;
       c2_valid <= 1'b0;
       c2_select <= '0;
@@ -502,6 +519,7 @@ module cfe_guest #(
       c2_head_write <= 1'b0;
     end else begin
       c1_valid <= c1_valid_next;
+      c1_read_now <= c1_sample;
       c1_read <= c1_read_now;
       c2_valid <= c1_advance;
       c2_select <= decode_guest(c1_guest) & {NUM_GUESTS{c1_advance}};
@@ -1144,6 +1162,48 @@ module cfe_guest #(
         else $error("head bus not zero at a reset or enable");
       assert (tail_stop_hit == (s3_select & {NUM_GUESTS{s3_tail_stop}}))
         else $error("tail stop of a guest disagrees with stage 3");
+    end
+  end
+
+  // STATUS SELECT CHECKS
+  // A copy of the select's guest ID picks that guest's fields by index, to
+  // compare with the merged parts one cycle later. Control stage 1 must merge
+  // the parts of its own guest, and by its decision the fields that it
+  // checked must still hold.
+  logic        check_select_valid;   // assertions only
+  logic [5:0]  check_select_guest;   // assertions only
+  logic [5:0]  check_view_guest;     // assertions only
+  logic [64:0] check_view;           // assertions only
+  logic        check_c1_known;       // assertions only
+
+  always_ff @(posedge clk) begin
+    check_select_valid <= rst_n;
+    check_select_guest <= status_source;
+    check_view_guest <= check_select_guest;
+    if (check_select_valid && ({1'b0, check_select_guest} < 7'(NUM_GUESTS)))
+      check_view <= guest_view[check_select_guest];
+    else
+      check_view <= '0;
+  end
+
+  assign check_c1_known = {1'b0, c1_guest} < 7'(NUM_GUESTS);
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
+      assert (status_view == check_view)
+        else $error("status parts %h differ from guest %0d fields %h", status_view, check_view_guest, check_view);
+      assert (!c1_read_now || check_view_guest == c1_guest)
+        else $error("control stage 1 read guest %0d for guest %0d", check_view_guest, c1_guest);
+      assert (!c1_advance || !check_c1_known
+              || (c1_read_enabled == enabled[c1_guest] && c1_read_tail == tail_ptr[c1_guest]))
+        else $error("guest %0d enable or tail changed under a control request", c1_guest);
+      assert (!c1_advance || !check_c1_known || !c1_read_idle
+              || (c1_read_head == head_ptr[c1_guest] && c1_read_stopped == stopped[c1_guest]
+                  && in_pipeline[c1_guest] == 5'd0))
+        else $error("guest %0d head, stop or pipeline changed under a control request", c1_guest);
+      assert (!c1_advance || !check_c1_known || !c1_read_quiet
+              || (reads_out[c1_guest] == 4'd0 && !trap_waiting[c1_guest]))
+        else $error("guest %0d reads or trap record changed under a control request", c1_guest);
     end
   end
 

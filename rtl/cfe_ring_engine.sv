@@ -339,6 +339,8 @@ module cfe_ring_engine #(
         finish_status = control_status;
       end
 
+      // The guest unit's words show a new status_guest three edges after it
+      // is loaded, in the second cycle of this state.
       STATE_STATUS_WAIT: begin
         finish = status_delay;
         finish_data = (word == 2'd1) ? pointers_word : status_word;
@@ -465,6 +467,31 @@ module cfe_ring_engine #(
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed && ring_rst_n && accept_q)
       assert (!request_pending) else $error("ring request taken twice");
+  end
+
+  // Status read age
+  // A status read must not finish before the words have followed
+  // status_guest. Enable changes only under a control request, which never
+  // overlaps a status read, so the status word's enable bit must also match
+  // the guest's own.
+  localparam logic [1:0] STATUS_LATENCY = 2'd3;
+
+  logic [1:0] status_age;   // assertions only
+
+  always_ff @(posedge clk) begin
+    if (accept)
+      status_age <= 2'd0;
+    else if (status_age != STATUS_LATENCY)
+      status_age <= status_age + 2'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed && finish && state == STATE_STATUS_WAIT) begin
+      assert (status_age == STATUS_LATENCY)
+        else $error("status read of guest %0d finished %0d cycles after its address", guest, status_age);
+      assert (word == 2'd1 || finish_data[0] == guest_enabled[guest])
+        else $error("status word of guest %0d shows enable %0d against %0d", guest, finish_data[0], guest_enabled[guest]);
+    end
   end
 
 endmodule
