@@ -7,10 +7,16 @@ link_design linen_cfe
 set block [ord::get_db_block]
 
 # OUTLINE
-# A 1.5:1 landscape core sized from the synthesized cell area plus the
-# macros at 48% utilization. The keep-out is added on top of that area.
-# Flops count at the area of the scan flop that replaces them, since the
-# scan stage comes before placement.
+# Fixed at RTL freeze. The 1.5:1 core was sized for 48% utilization from the
+# synthesized netlist (10,827.7 um2 of cells, flops at their scan area, and
+# 13,786.2 um2 of macros) plus the keep-out, and later netlists keep it.
+set die_width 285.66
+set die_height 191.16
+set core_margin 1.08
+set core_width 283.5
+set core_height 189.0
+set keepout_size 45.0
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -25,23 +31,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-if {[info exists ::env(FLOORPLAN_CELL_AREA)] && $::env(FLOORPLAN_CELL_AREA) ne ""} {
-  puts "floorplan: cell area $cell_area um2 replaced by $::env(FLOORPLAN_CELL_AREA) um2"
-  set cell_area $::env(FLOORPLAN_CELL_AREA)
-}
-
-set utilization 0.48
-set keepout_size 45.0
-set site_width 0.054
-set row_height 0.270
-set core_margin 1.08
-
-set core_area [expr {($cell_area + $macro_area) / $utilization + $keepout_size * $keepout_size}]
-set core_height [expr {sqrt($core_area / 1.5)}]
-set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {ceil(1.5 * $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height]
 
@@ -166,11 +155,17 @@ if {[llength $stream_banks] != 8 || [llength $domain_banks] != 4} {
 }
 
 # West column: ring table in the southwest and the trap log above it, both
-# facing east toward the fetch engine and the trap logic.
+# facing east toward the fetch engine and the trap logic. The trap log's
+# lowest read-data pin lies 48 nm above its edge, and M4's wide-metal
+# spacing to the ring table's obstruction is 72 nm, so the two are kept four
+# M4 pitches apart. No cell row fits in that gap.
+set column_gap 0.192
 set table_y [expr {$core_y0 + $south_strip}]
 place_at $ring_table $core_x0 $table_y MY
-place_at $trap_log $core_x0 [expr {$table_y + [macro_height $ring_table]}] MY
-set column_top [expr {$table_y + [macro_height $ring_table] + [macro_height $trap_log]}]
+place_at $trap_log $core_x0 [expr {$table_y + [macro_height $ring_table] + $column_gap}] MY
+set column_top [expr {[to_um [[$trap_log getBBox] yMax]]}]
+puts [format "floorplan: ring table to trap log gap %.3f um" \
+  [to_um [expr {[[$trap_log getBBox] yMin] - [[$ring_table getBBox] yMax]}]]]
 
 # South row: command buffer pairs, then domain bank pairs toward the southeast.
 set x [expr {$core_x0 + [macro_width $ring_table] + $pair_channel}]

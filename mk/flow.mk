@@ -4,7 +4,6 @@ FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_DIR ?= $(FLOW_ROOT)/build/flow
 FLOW_THREADS ?= 8
 FLOW_VERILOG ?=
-FLOORPLAN_CELL_AREA ?=
 PYTHON ?= python3
 OPENROAD ?= openroad
 
@@ -12,8 +11,7 @@ OPENROAD ?= openroad
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 FLOW_STAMP = $(PYTHON) $(FLOW_ROOT)/scripts/flow_stamp.py
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) PROJECT_ROOT=$(FLOW_ROOT) FLOW_THREADS=$(FLOW_THREADS) \
-  FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA)
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) PROJECT_ROOT=$(FLOW_ROOT) FLOW_THREADS=$(FLOW_THREADS)
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_DIR)/orfs \
   FLOW_VERILOG="$(FLOW_VERILOG)" NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
@@ -64,7 +62,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/stamps/$(1)
 	@test -f $$@ || { echo "flow: $(1) wrote no database"; exit 1; }
 endef
 
-$(eval $(call flow_stage,2_floorplan,1_synth.v,flow/floorplan.tcl,cell_area=$(FLOORPLAN_CELL_AREA)))
+$(eval $(call flow_stage,2_floorplan,1_synth.v,flow/floorplan.tcl,))
 $(eval $(call flow_stage,3_tapcell,2_floorplan.odb,flow/tapcell.tcl,))
 $(eval $(call flow_stage,4_pdn,3_tapcell.odb,flow/pdn.tcl,))
 $(eval $(call flow_stage,5_scan,4_pdn.odb,flow/scan.tcl,))

@@ -6,6 +6,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
+DIE_UM = (0.0, 0.0, 285.66, 191.16)  # fixed at RTL freeze
 KEEPOUT_UM = 45.0
 ASPECT = 1.5
 UTILIZATION = (0.44, 0.56)          # 48% at synthesis, scan and taps on top
@@ -119,6 +120,8 @@ def main():
     die, core = facts["die"], facts["core"]
 
     # OUTLINE AND UTILIZATION
+    if any(abs(actual - fixed) > TOLERANCE for actual, fixed in zip(die, DIE_UM)) or len(die) != 4:
+        errors.append(f"die {' '.join(f'{v:.3f}' for v in die)}, not {' '.join(f'{v:.3f}' for v in DIE_UM)}")
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     aspect = core_width / core_height
     if abs(aspect - ASPECT) > 0.02:
