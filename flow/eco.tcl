@@ -6,13 +6,13 @@ read_backend_constraints
 set_dont_use $backend_dont_use
 
 # TIMING ECO ON THE ROUTED DATABASE
-# The routed base's own extraction reads setup at SS 96 ps worse than the
-# global-route estimate on the same netlist: the guest register read selects
-# drive chains of BUFx2 with ten loads each, whose routed wires load them
-# with 30 to 45 fF and 200 ps slews (runs/backend-10.rst). One round here
-# takes the routed wires' parasitics, repairs the clock leaf of any port
-# register that the tree left early, then setup and hold, places only the
-# new and resized cells, and routes only the nets that they touch.
+# One round reads the routed wires' extraction and repairs what sign-off
+# would read. Threshold swaps come first, since a cell of the other
+# threshold has the same footprint and pins and needs no new wire. Only
+# then are cells added (port register leaves, slew and hold buffers); they
+# are legalized among locked neighbours, and only the nets whose pins
+# changed lose their wires. Every other wire, the clock nets' above all,
+# stays as the first detailed route left it.
 
 # LAYERS
 # As at global route, so that the incremental global route of the touched
@@ -27,35 +27,60 @@ if {![grt::have_routes]} {
   error "eco: the database has no global routes"
 }
 
+# THRESHOLD SWAPS
+# The list that flow/eco_swap.tcl chose on this database's extraction. Each
+# swap must find its cell with the master that the list names, or the list
+# belongs to another database.
+proc eco_swap {name before after} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $before} {
+    error "eco: $name is not a $before"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $after]
+}
+source $backend_dir/11_swap.tcl
+
+set open_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr open_nets
+  }
+}
+if {$open_nets > 0} {
+  error "eco: $open_nets nets lost their wires in the threshold swaps"
+}
+
 # PARASITICS
 # Untouched nets keep the extraction of their routed wires. A net that the
-# repair changes is estimated from its new global route, which is why the
-# estimate is made first: it sets the source that the repair falls back on.
+# repair changes falls back on its global route's estimate, which is why the
+# estimate is made first.
 define_process_corner -ext_model_index 0 X
-proc read_routed_parasitics {name} {
-  global backend_dir platform_dir
-  estimate_parasitics -global_routing
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $backend_dir/$name.spef
-  read_spef -corner slow $backend_dir/$name.spef
-  read_spef -corner fast $backend_dir/$name.spef
-}
-read_routed_parasitics 11_eco_in
-report_corners 11_eco_in
+estimate_parasitics -global_routing
+read_spef -corner slow $backend_dir/11_eco_in.spef
+read_spef -corner fast $backend_dir/11_eco_in.spef
+report_corners 11_eco_applied
 
 # SNAPSHOT
 # Each instance's master, place and orientation, and each signal net's pins,
-# before any change: the nets whose pins differ afterwards are routed again.
+# before any change.
 proc instance_key {inst} {
   set box [$inst getBBox]
   return [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
 }
 
+proc pin_key {inst} {
+  set box [$inst getBBox]
+  set master [$inst getMaster]
+  return [list [$master getWidth] [$box xMin] [$box yMin] [$inst getOrient]]
+}
+
+# A net's key holds its pins' cells by footprint and place, not by master,
+# so a threshold swap leaves it unchanged.
 proc net_key {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-                    [instance_key [$iterm getInst]]]
+                    [pin_key [$iterm getInst]]]
   }
   foreach bterm [$net getBTerms] {
     lappend pins [list PORT [$bterm getName]]
@@ -88,11 +113,9 @@ global_route -start_incremental
 
 # PORT REGISTER LEAVES
 # A port register must sit within 5% of the period (30 ps at least) of its
-# clock's mean arrival at every corner. The tree hung backend-10's
-# u_fetch/r_data_q[7] on an upper branch next to the leaf buffers, 56.3 ps
-# before the mean at SS against 46.3 allowed. A register more than 8 ps
-# inside the limit before the mean gets a buffer of its own in front of its
-# clock pin, which delays it by one buffer stage (about 20 ps at SS).
+# clock's mean arrival at every corner. A register more than 8 ps inside
+# that limit before the mean gets a buffer of its own in front of its clock
+# pin, which delays it by one buffer stage (about 20 ps at SS).
 proc register_latencies {scene_name} {
   set latencies {}
   foreach pin [all_registers -clock_pins] {
@@ -168,19 +191,15 @@ foreach name [dict keys [port_registers]] {
 puts "eco: $leaf_buffers port register leaf buffers"
 
 # ELECTRICAL
-# Sign-off read 796 pins over the kit's 320 ps slew limit at SS on the
-# routed base, up to 551 ps: the repair before routing saw estimated wires.
-# 10% of margin covers the estimate that the touched nets get here.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# Slew and capacitance misses on the extracted wires.
+repair_design -verbose
 
-# SETUP AND HOLD
-# The same margins as the repair after the tree: 37 ps of setup for the
-# faster revision's 888.9 ps, hold at 15 ps with the HB delay cells freed
-# and 20 ps of setup kept on the paths that hold buffers lengthen.
-repair_timing -setup -setup_margin 37.0 -repair_tns 100 -verbose
+# HOLD
+# The HB delay cells are freed for hold only, with 10 ps of setup kept on
+# the paths that they lengthen.
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 15.0 -setup_margin 20.0 -verbose
+repair_timing -hold -hold_margin 5.0 -setup_margin 10.0 -verbose
 set_dont_use $hold_cells
 
 # The leaf buffers were kept from the repair; global_connect skips a cell
@@ -190,14 +209,14 @@ foreach buffer $leaf_buffer_insts {
 }
 
 # PLACE THE CHANGES
-# Every instance that kept its master stays where it is: it is locked around
-# the legalization and placed again after it, so only new and resized cells
-# move.
+# Every instance that kept its footprint stays where it is: it is locked
+# around the legalization and placed again after it, so only new and
+# resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $instances_before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $instances_before $name] 0] eq [[$inst getMaster] getName]} {
+      && [[$inst getMaster] getWidth] == [[[ord::get_db] findMaster [lindex [dict get $instances_before $name] 0]] getWidth]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -210,21 +229,17 @@ check_placement -verbose
 global_connect
 
 # ROUTE THE CHANGES
-# The nets whose pins, or whose pins' cells, changed get new global routes.
-# The detailed router did not route such a database incrementally: on
-# backend-10 with 2,364 touched nets and the other 83,664 nets' wires in
-# place, its first pass counted 3.5 million violations at 80% after 17
-# minutes at 40 GB, where the block's first full route had counted 25,459
-# after its whole first pass. So every signal net loses its wires and keeps
-# its global route, and the next stage routes the whole block from those.
-set touched 0
+# Only nets whose pins, or whose pins' cells, moved or changed footprint
+# lose their wires; the next stage routes them inside the global routes that
+# the incremental global route gives them.
+set touched_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
   if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_key $net]} {
-    incr touched
+    lappend touched_nets $net
   }
 }
 set new_insts 0
@@ -233,83 +248,70 @@ dict for {name key} [snapshot_instances] {
     incr new_insts
   }
 }
-puts "eco: $new_insts new instances, $touched nets touched"
-global_route -end_incremental
+# The router also needs access to the pins of the cells beside a new or
+# moved cell: a trial on backend-11 stopped seven minutes into the first
+# pass with DRT-1231 on a flop's scan enable beside a slew buffer. The
+# signal nets of the cells in the same row within 0.3 um of a changed cell
+# lose their wires too (2 um all round took 8,497 nets for 123 cells).
+# Clock nets keep theirs.
+set bin_size [um 5.0]
+set bins {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend bins [list [expr {[$box xMin] / $bin_size}] [expr {[$box yMin] / $bin_size}]] $inst
+}
+set changed_insts {}
+dict for {name key} [snapshot_instances] {
+  if {![dict exists $instances_before $name] || [lrange [dict get $instances_before $name] 1 end] ne [lrange $key 1 end]
+      || [[$block findInst $name] getMaster] ne [[ord::get_db] findMaster [lindex [dict get $instances_before $name] 0]]} {
+    lappend changed_insts [$block findInst $name]
+  }
+}
+set reach [um 0.3]
+set neighbour_nets {}
+foreach inst $changed_insts {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] + 1}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] - 1}]
+  for {set bx [expr {$x0 / $bin_size - 1}]} {$bx <= $x1 / $bin_size} {incr bx} {
+    for {set by [expr {$y0 / $bin_size - 1}]} {$by <= $y1 / $bin_size} {incr by} {
+      if {![dict exists $bins [list $bx $by]]} {
+        continue
+      }
+      foreach other [dict get $bins [list $bx $by]] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+            dict set neighbour_nets [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+}
+foreach net $touched_nets {
+  dict unset neighbour_nets [$net getName]
+}
+puts "eco: [llength $changed_insts] changed cells, [dict size $neighbour_nets] more nets beside them"
+lappend touched_nets {*}[dict values $neighbour_nets]
 
 set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+foreach net $touched_nets {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr unrouted
   }
 }
-puts "eco: wires taken off $unrouted signal nets"
+puts "eco: $new_insts new instances, [llength $touched_nets] nets touched, wires taken off $unrouted"
+global_route -end_incremental -congestion_report_file $reports/11_eco_congestion.rpt
 
-# POWER GRID
-# Sign-off read 17.6% of static drop on VDD and 16.4% on VSS on backend-10
-# (at most 2%), fed at the specification's points, one every 50 um a rail on
-# the M9 straps. The median cell saw 25 mV, so the grid missed everywhere.
-# The grid of flow/pdn.tcl was rebuilt on backend-10's routed database with
-# denser upper straps and read again by sign-off's IR group
-# (runs/backend-11.rst). With no signal wire left, the grid is rebuilt
-# here before the block is routed again:
-# - M7 every 10.8 um (was 21.6), M8 and M9 every 5 um (was 25), so that the
-#   current from a feed point spreads before it comes down;
-# - M6 every 5.4 um (was 10.8), and the macros' own M5 straps every 2.7 um
-#   (was 5.4): a macro's current enters at its middle M4 stripe and had to
-#   run along it and along one M5 strap to the next M6 strap, and the
-#   command buffers read 30 to 40 mV with the upper straps alone. M6 straps
-#   in the macro grid itself left four of the command buffers unconnected.
-# M1, M2 and the core's M5 keep the pitches of flow/pdn.tcl. Global route
-# used 27% of M6 and 4% of M7 on backend-9, so the straps' extra 6% of M6
-# and 6% of M7 tracks leave room.
-foreach supply {VDD VSS} {
-  set net [$block findNet $supply]
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      odb::dbBPin_destroy $bpin
-    }
-  }
-}
-set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 5.0 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 5.0 -offset 3.0
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
-  -orient {R0 MX MY R180} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
-pdngen
-global_connect
-foreach supply {VDD VSS} {
-  check_power_grid -net $supply
-}
-
-# GLOBAL ROUTE AGAIN
-# The new straps take tracks on M5 to M7, so every net is routed globally
-# again with the settings of flow/global_route.tcl, and without
-# -allow_congestion, so that overflow stops the stage.
-pin_access
-global_route -congestion_iterations 100 -congestion_report_file $reports/11_eco_congestion.rpt -verbose
-estimate_parasitics -global_routing
-
-# The detailed route is a stage of its own (flow/eco_route.tcl), so that a
-# repair can be judged before it is routed. Timed here on the new global
-# routes.
+# Timed with the extraction on untouched nets and the estimate on the
+# touched ones; a new estimate of every net would replace the extraction.
 report_corners 11_eco
 save_backend 11_eco

@@ -8,17 +8,50 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE OF THE ECO
-# The timing ECO left every signal net without wires and with its global
-# route: the nets that it touched with new routes, the others with the
-# routes that the first detailed route followed. The settings are those of
-# the first route (flow/route.tcl).
+# The timing ECO took the wires off the nets that it touched and gave them
+# new global routes; every other net keeps its wires. The settings are
+# those of the first route (flow/route.tcl).
+set open_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr open_nets
+  }
+}
+puts "eco_route: $open_nets nets without wires"
+# A pin that the router finds without access stops it (DRT-1231), also on a
+# net that the ECO did not touch. That net loses its wires and the route
+# starts again, three times at most. The error names the pin only in the
+# log, which the stage's recipe writes as it goes.
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route \
-  -output_drc $reports/12_eco_route_drc.rpt \
-  -output_maze $backend_dir/12_eco_route_maze.log \
-  -droute_end_iter 10 \
-  -drc_report_iter_step 4 \
-  -verbose 1
+set stage_log $backend_dir/logs/12_eco_route.log
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    detailed_route \
+      -output_drc $reports/12_eco_route_drc.rpt \
+      -output_maze $backend_dir/12_eco_route_maze.log \
+      -droute_end_iter 10 \
+      -drc_report_iter_step 4 \
+      -verbose 1
+  } message]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $stage_log]]
+  if {$attempt >= 3 || ![llength $pins]} {
+    error "eco_route: detailed route failed ($message)"
+  }
+  set pin_name [lindex $pins end]
+  set slash [string last / $pin_name]
+  set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco_route: no instance for $pin_name"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  puts "eco_route: $pin_name has no access point, wires taken off [$net getName], attempt [expr {$attempt + 1}]"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 set violations 0
 if {[file exists $reports/12_eco_route_drc.rpt]} {

@@ -51,7 +51,32 @@ $(eval $(call backend_stage,7_cts,$(BACKEND_PLACED),flow/cts.tcl,))
 $(eval $(call backend_stage,8_repair,$(BACKEND_DIR)/7_cts.odb,flow/repair.tcl,iterations=$(REPAIR_MAX_ITERATIONS) tns=$(REPAIR_TNS_PERCENT)))
 $(eval $(call backend_stage,9_groute,$(BACKEND_DIR)/8_repair.odb,flow/global_route.tcl,))
 $(eval $(call backend_stage,10_route,$(BACKEND_DIR)/9_groute.odb,flow/route.tcl,))
-$(eval $(call backend_stage,11_eco,$(BACKEND_DIR)/10_route.odb,flow/eco.tcl,))
+# The threshold swaps are chosen on the routed database's extraction and
+# written as a list, which the ECO stage applies to the same database.
+$(BACKEND_DIR)/stamps/11_swap: $(BACKEND_DIR)/10_route.odb FORCE
+	@$(BACKEND_STAMP) $@ $(BACKEND_DIR)/10_route.odb $(foreach f,flow/eco_swap.tcl $(BACKEND_COMMON),$(BACKEND_ROOT)/$(f)) --
+
+$(BACKEND_DIR)/11_swap.tcl: $(BACKEND_DIR)/stamps/11_swap
+	mkdir -p $(BACKEND_DIR)/logs $(BACKEND_DIR)/reports
+	rm -f $@
+	set -o pipefail; cd $(BACKEND_DIR) && $(BACKEND_ENV) BACKEND_INPUT=$(BACKEND_DIR)/10_route.odb \
+	  $(BACKEND_OPENROAD) -no_init -threads $(BACKEND_THREADS) -exit $(BACKEND_ROOT)/flow/eco_swap.tcl 2>&1 \
+	  | tee $(BACKEND_DIR)/logs/11_swap.log > /dev/null \
+	  || { tail -30 $(BACKEND_DIR)/logs/11_swap.log; exit 1; }
+	@test -f $@ || { echo "backend: 11_swap wrote no list"; exit 1; }
+
+$(BACKEND_DIR)/stamps/11_eco: $(BACKEND_DIR)/10_route.odb $(BACKEND_DIR)/11_swap.tcl FORCE
+	@$(BACKEND_STAMP) $@ $(BACKEND_DIR)/10_route.odb $(BACKEND_DIR)/11_swap.tcl \
+	  $(foreach f,flow/eco.tcl $(BACKEND_COMMON),$(BACKEND_ROOT)/$(f)) --
+
+$(BACKEND_DIR)/11_eco.odb: $(BACKEND_DIR)/stamps/11_eco
+	mkdir -p $(BACKEND_DIR)/logs $(BACKEND_DIR)/reports
+	rm -f $@
+	set -o pipefail; cd $(BACKEND_DIR) && $(BACKEND_ENV) BACKEND_INPUT=$(BACKEND_DIR)/10_route.odb \
+	  $(BACKEND_OPENROAD) -no_init -threads $(BACKEND_THREADS) -exit $(BACKEND_ROOT)/flow/eco.tcl 2>&1 \
+	  | tee $(BACKEND_DIR)/logs/11_eco.log > /dev/null \
+	  || { tail -30 $(BACKEND_DIR)/logs/11_eco.log; exit 1; }
+	@test -f $@ || { echo "backend: 11_eco wrote no database"; exit 1; }
 $(eval $(call backend_stage,12_eco_route,$(BACKEND_DIR)/11_eco.odb,flow/eco_route.tcl,))
 $(eval $(call backend_stage,final,$(BACKEND_DIR)/12_eco_route.odb,flow/finish.tcl,))
 
