@@ -60,6 +60,12 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/9_grout
 # corner. New buffers are legalized and their nets routed again.
 set_dont_use $backend_dont_use
 estimate_parasitics -global_routing
+
+# Slew and capacitance on the routes' estimate first, with 10% of margin for
+# the part of the extraction that the estimate still misses: backend-11's
+# sign-off found 262 pins over the slew limit at SS on nets that global
+# route had passed.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 unset_dont_use $hold_cells
