@@ -11,29 +11,31 @@ found five more cases (S1 to S5). Cases F1 to F8 were found while the
 interface and the block specification were written.
 
 Each finding is covered by a testbench run, an RTL assertion, the four-state
-run (``make xcheck``), the Murphi model (``make model``) or a flow run. The
+run (``make xcheck``), the Murphi models (``make model``) or a flow run. The
 bench runs are workload, peak, conflict, traps, pointers, ring, reenable,
-backpressure, reset_core, reset_ring and reset_both, all run by ``make sim``.
-The flow runs are the placed timing of the trial netlist and the full pass
-(routing and sign-off). Findings P1 and P2 came from the protocol model, and
-T1 to T3 from the RTL work and its testbench.
+backpressure, reset_core, reset_ring, reset_both and reset_steps, all run by
+``make sim``. The flow runs are the placed timing of the trial netlist and
+the full passes (routing and sign-off). Findings P1 and P2 came from the
+protocol model, and T1 to T3 from the RTL work and its testbench.
 
 The Status column gives the state of the covering runs:
 
-- ``make sim`` at commit 4e716e7 (the RTL freeze): all eleven runs pass,
-  reset_both from its random start included. The peak and conflict runs
+- ``make sim`` at commit f85d1da (the status select change after the freeze,
+  with the bench of commit c2a6b75): all twelve runs pass, reset_both and
+  reset_steps from their random starts included. The peak and conflict runs
   print ``FIGURE peak_cmds_per_kcycle 2000`` and ``FIGURE
   conflict_cmds_per_kcycle 1000``, and ``make bench-latency`` measures at
   most 6 cycles from buffer to pins for validated commands and 8 for trapped
   ones.
-- ``make xcheck`` at commit 4e716e7 passes: no control output is X or Z
-  after reset.
-- ``make model`` at commit 41f8aff passes (4,784,469 states, no error), with
-  bitmap writes left out.
-- The full pass has run: two whole sign-off runs on routed databases,
-  S1 on run backend-10 and S2 on run backend-11 (runs/backend-10.rst,
-  runs/backend-11.rst). Neither signs off, so a finding that rests on
-  setup timing, IR drop or routing stays open.
+- ``make xcheck`` passes on the same RTL: no control output is X or Z after
+  reset.
+- ``make model`` passes both models: the protocol model (4,784,469 states)
+  and the pipeline model of the ownership-write barrier (473,123 states),
+  with no error.
+- The full pass has run: whole sign-off runs on routed databases, S1 on run
+  backend-10 and S2 to S4 on run backend-11 (runs/backend-10.rst,
+  runs/backend-11.rst). None signs off, so a finding that rests on setup
+  timing, IR drop or routing stays open until a run closes it.
 
 An assertion named in the table was checked by name in the RTL. Where one
 was planned and not built, the Status column says so.

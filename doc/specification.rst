@@ -511,8 +511,9 @@ out of the count:
 - with a 1.08 um margin on every side the die is 285.66 x 191.16 um
 - the starting utilization over the core without the keep-out is 47.7%
 
-The floorplan stage computes these figures from the netlist and prints them
-(``floorplan:`` lines of its log). Before synthesis we had planned about
+The floorplan stage takes the outline as fixed figures and prints the
+netlist's area beside them (``floorplan:`` lines of its log), and the
+floorplan check fails on any other die. Before synthesis we had planned about
 270 x 180 um from an estimate of 9,000 um2 of cells. The larger figure comes
 from the guest state (about 560 cells a guest at 48 guests) and from 15,426
 flops against the 13,000 of the estimate. Since the RTL
@@ -874,7 +875,10 @@ retire discard, stop and leave, doorbell stage 3, the fetch read ID and the
 lookup bit select, which took the decoded-guest paths out of the 888.9 ps
 report at placement (runs/closure-8.rst). Any later RTL change needs a reason
 from a report, a review or a failing test, and coverage is part of CI from
-the freeze on. Every path needs
+the freeze on. One such change followed: sign-off S4 on the routed base
+missed setup at SS by 98.9 ps on the guest status select, so the select was
+split into two register stages at commit f85d1da (see `Status select`_),
+with the outline kept. Every path needs
 about 36 ps more at 1.125 GHz (37 ps of period less 1.1 ps of uncertainty).
 
 The fast revision is reached by ECO rounds on the base's routed database:
