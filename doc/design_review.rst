@@ -225,7 +225,10 @@ Serious
        and the trap FIFO can overflow.
      - Enable, like resume, is accepted only after any pending record has
        been taken at the trap port.
-     - reenable, assertion that the trap FIFO never overflows
+     - reenable (enable refused while the record waits, and an enable
+       raced against the trap handshake on each edge around the cycle in
+       which the specification's control stage 1 samples the guest),
+       assertion that the trap FIFO never overflows
      - reenable passes. The trap queue overflow assertion exists in
        ``cfe_trap``.
    * - S4
@@ -233,9 +236,10 @@ Serious
        for 0 to 4.
      - The counter is four bits, 0 to 8.
      - reenable (disable with eight single-command reads in flight),
-       assertion on the counter
-     - reenable passes. Assertions on the counter (above eight, below zero)
-       exist in ``cfe_guest``.
+       pointers (GUEST_STATUS of every guest with four and then three reads
+       held at the fabric), assertion on the counter
+     - reenable and pointers pass. Assertions on the counter (above eight,
+       below zero) exist in ``cfe_guest``.
    * - S5
      - The doorbell's tail could be read as a wrapped index or a running
        count, and a wrapped index cannot tell a full ring from an empty one.

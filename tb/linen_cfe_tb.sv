@@ -228,6 +228,14 @@ module linen_cfe_tb;
   int     db_transfers;
   int     ar_watch_guest;      // AR handshakes of this guest go to ar_log
   longint ar_log [$];
+  logic   race_on;             // control request racing a trap handshake
+  logic   race_stream;         // one doorbell a cycle to disabled guests
+  int     race_stream_count;
+  logic [15:0] race_address;
+  longint race_request_edge;   // core cycle at which the request entered the node
+  longint race_low_edge;       // first edge that sees db_ready low under the stream
+  longint trap_pulse_edge;     // trap_ready_mode 4: the one handshake edge
+  longint last_trap_edge;
 
   // MODEL CASES
   logic [95:0]  case_bitmaps   [0:255];
@@ -572,6 +580,14 @@ module linen_cfe_tb;
     db_last_cycle = 0;
     db_transfers = 0;
     ar_watch_guest = -1;
+    race_on = 1'b0;
+    race_stream = 1'b0;
+    race_stream_count = 0;
+    race_address = '0;
+    race_request_edge = -1;
+    race_low_edge = -1;
+    trap_pulse_edge = -1;
+    last_trap_edge = -1;
     cmd_held = 1'b0;
     cmd_held_valid = '0;
     cmd_held_data = '0;
@@ -1088,8 +1104,10 @@ module linen_cfe_tb;
   task automatic monitor_trap();
     if (trap_held && (!trap_valid || {trap_guest, trap_cause} != trap_held_value))
       fail("trap_ outputs changed while trap_ready was low");
-    if (trap_valid && trap_ready)
+    if (trap_valid && trap_ready) begin
+      last_trap_edge = core_cycle;
       trap_taken(trap_guest, trap_cause);
+    end
     trap_held = trap_valid && !trap_ready;
     trap_held_value = {trap_guest, trap_cause};
   endtask
@@ -1120,6 +1138,8 @@ module linen_cfe_tb;
   endtask
 
   task automatic drive_doorbell();
+    if (race_on && race_low_edge < 0 && db_valid && !db_ready)
+      race_low_edge = core_cycle;
     if (db_burst && db_valid && !db_ready)
       fail($sformatf("db_ready low under back-to-back doorbells of different guests (guest %0d waiting)", db_guest));
     if (db_valid && db_ready) begin
@@ -1172,6 +1192,7 @@ module linen_cfe_tb;
           next_trap_ready = 1'b0;
         end
       end
+      4: next_trap_ready = core_cycle == trap_pulse_edge - 1;
       default: next_trap_ready = 1'b0;
     endcase
     cmd_ready <= next_cmd_ready;
@@ -2338,12 +2359,51 @@ module linen_cfe_tb;
   localparam int DOORBELL_HOLD_FIRST = 3;
   localparam int DOORBELL_HOLD_LAST = 4;
 
+  // Reads outstanding of one guest
+  // The four reads of doorbell_timing are held at the fabric. GUEST_STATUS
+  // must show them exactly, with all eight slots reserved, and again after
+  // one beat is let through and its two commands have left. The hold is
+  // dropped for one cycle from a falling edge, so exactly one beat passes.
+  task automatic held_read_status(input int g);
+    logic [63:0] word;
+    logic [14:0] next;
+    int          waited;
+    waited = 0;
+    while (g_reads[g] != 4 && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (g_reads[g] != 4)
+      fail($sformatf("guest %0d has %0d reads at the fabric, expected 4", g, g_reads[g]));
+    read_status(g, word);
+    if (word != {43'd0, 5'd0, 4'd4, 4'd8, 4'd0, 4'b0001})
+      fail($sformatf("GUEST_STATUS %h of guest %0d with four reads held, expected 4 reads and occupancy 8", word, g));
+
+    next = g_next[g];
+    @(negedge core_clk);
+    fabric_hold = 1'b0;
+    @(negedge core_clk);
+    fabric_hold = 1'b1;
+    waited = 0;
+    while (g_next[g] != next + 15'd2 && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (g_reads[g] != 3 || g_next[g] != next + 15'd2)
+      fail($sformatf("guest %0d: %0d reads held and %0d commands left after one beat", g, g_reads[g], g_next[g] - next));
+    read_status(g, word);
+    if (word != {43'd0, 5'd0, 4'd3, 4'd6, 4'd0, 4'b0001})
+      fail($sformatf("GUEST_STATUS %h of guest %0d with three reads held, expected 3 reads and occupancy 6", word, g));
+    fabric_hold = 1'b0;
+  endtask
+
   // Every guest in turn gets a doorbell for four commands and, 6 cycles
   // later, one for four more. The second doorbell's hold falls on the cycle
   // in which the guest could take its second grant, so that grant moves two
   // cycles later. Each AR handshake of the guest must come at the predicted
   // cycle.
   task automatic doorbell_timing();
+    logic [63:0] word;
     longint      doorbell_at [2];
     logic [14:0] tail_at [2];
     longint      expected [$];
@@ -2362,6 +2422,7 @@ module linen_cfe_tb;
       setup_guest(g, 4);
       ar_log.delete();
       ar_watch_guest = g;
+      fabric_hold = 1'b1;
       for (int k = 0; k < 2; k++) begin
         @(negedge core_clk);
         while (k == 1 && core_cycle < doorbell_at[0] + 4)
@@ -2376,8 +2437,12 @@ module linen_cfe_tb;
       if (doorbell_at[1] - doorbell_at[0] != 6)
         fail($sformatf("guest %0d: second doorbell %0d cycles after the first, the case needs 6",
                        g, doorbell_at[1] - doorbell_at[0]));
+      held_read_status(g);
       drain(600);
       ar_watch_guest = -1;
+      read_status(g, word);
+      if (word != 64'd1)
+        fail($sformatf("GUEST_STATUS %h of guest %0d after its reads returned, expected enabled only", word, g));
 
       // predicted grants
       expected.delete();
@@ -2823,8 +2888,131 @@ module linen_cfe_tb;
       fail($sformatf("guest 5 ended at index %0d after B2, expected 4", g_next[5]));
 
     tail_race(6);
+    control_race(7);
     check_node_status(1'b1);
     finish_pass();
+  endtask
+
+  // An enable against the trap handshake that takes the guest's record.
+  // Stage 1 of a control request taken in cycle T samples the guest in the
+  // first cycle from T + 1 in which doorbell stages 2 and 3 are empty. Under
+  // one doorbell a cycle, the doorbell due in stage 1 at T + 1 waits there,
+  // the next fills the skid, and db_ready is low from L = T + 2, while the
+  // stages are first empty in T + 3 = L + 1. Bit 3 of GUEST_STATUS clears one cycle after
+  // the handshake, so the enable must be accepted exactly when the handshake
+  // edge comes before the first edge that sees db_ready low. The first trial
+  // takes no handshake and measures L from the request's entry at the node.
+  // The crossing moves L by a cycle with the clocks' phase, so each later
+  // trial aims from the last measurement, first at the edge before L and at
+  // L itself until both have been hit, then from 2 cycles before to 1 after.
+  localparam int RACE_TRIALS_MIN = 9;
+  localparam int RACE_TRIALS_MAX = 30;
+
+  always @(negedge core_clk)
+    if (race_stream)
+      while (db_queue.size() < 4) begin
+        db_queue.push_back({6'(num_guests - 4 + race_stream_count % 4), 15'(race_stream_count)});
+        race_stream_count++;
+      end
+
+  always @(posedge rr_clk)
+    if (race_on && race_request_edge < 0 && rr_in_valid && rr_in_ready && rr_in_data[87:84] == OP_WRITE
+        && rr_in_data[81:80] == rr_node_id && rr_in_data[79:64] == race_address)
+      race_request_edge = core_cycle;
+
+  task automatic control_race(input int g);
+    logic [1:0] status;
+    logic [1:0] expected;
+    longint     offset;
+    longint     distance;
+    longint     target;
+    int         trial;
+    int         waited;
+    int         seen [int];
+    string      summary;
+    fabric_latency_min = 10;
+    fabric_latency_max = 10;
+    cmd_ready_mode = 0;
+    trap_ready_mode = 0;
+    race_address = 16'h1003 + 16'(4 * g);
+    setup_guest(g, 4);
+    offset = 0;
+    trial = 0;
+    while (trial < RACE_TRIALS_MIN || (trial < RACE_TRIALS_MAX && !(seen.exists(-1) && seen.exists(0)))) begin
+      // record waiting at the trap port
+      trap_ready_mode = 3;
+      post(g, 1, 1);
+      waited = 0;
+      while (!(trap_valid && trap_guest == 6'(g)) && waited < 300) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!(trap_valid && trap_guest == 6'(g)))
+        fail($sformatf("race trial %0d: no trap of guest %0d at the port", trial, g));
+
+      // enable under the doorbell stream
+      race_request_edge = -1;
+      race_low_edge = -1;
+      trap_pulse_edge = -1;
+      last_trap_edge = -1;
+      race_stream = 1'b1;
+      wait_core(6);
+      race_on = 1'b1;
+      trap_ready_mode = 4;
+      if (!seen.exists(-1))
+        target = offset - 1;
+      else if (!seen.exists(0))
+        target = offset;
+      else
+        target = offset + longint'(trial % 4) - 2;
+      if (trial > 0)
+        fork
+          begin
+            while (race_request_edge < 0)
+              @(negedge core_clk);
+            trap_pulse_edge = race_request_edge + target;
+          end
+        join_none
+      control(g, 1, status);
+      race_on = 1'b0;
+      race_stream = 1'b0;
+      trap_ready_mode = 0;
+      if (race_request_edge < 0 || race_low_edge < 0)
+        fail($sformatf("race trial %0d: request entry at %0d, db_ready never low under the doorbell stream",
+                       trial, race_request_edge));
+
+      offset = race_low_edge - race_request_edge;
+      if (offset < 8)
+        fail($sformatf("db_ready fell %0d cycles after the request entered the node", offset));
+      if (trial == 0) begin
+        expected = STATUS_REFUSED;
+      end else begin
+        if (last_trap_edge < 0)
+          fail($sformatf("race trial %0d: no trap handshake at edge %0d", trial, trap_pulse_edge));
+        distance = last_trap_edge - race_low_edge;
+        expected = (distance < 0) ? STATUS_OK : STATUS_REFUSED;
+        seen[int'(distance)] = seen.exists(int'(distance)) ? seen[int'(distance)] + 1 : 1;
+      end
+      if (status != expected)
+        fail($sformatf("race trial %0d: enable of guest %0d answered %0d, expected %0d (handshake edge %0d, db_ready low from edge %0d)",
+                       trial, g, status, expected, last_trap_edge, race_low_edge));
+
+      // leave the guest enabled and quiet
+      if (status != STATUS_OK) begin
+        wait_stopped(g, 200);
+        wait_core(4);
+        control_expect(g, 1, STATUS_OK);
+      end
+      drain(400);
+      trial++;
+    end
+    if (!seen.exists(-1) || !seen.exists(0))
+      fail($sformatf("in %0d trials the trap handshake never fell on the edge before db_ready fell, or on it", trial));
+    summary = "";
+    foreach (seen[d])
+      summary = {summary, $sformatf(" %0d:%0d", d, seen[d])};
+    note($sformatf("enable against the trap handshake in %0d trials, by handshake edge from the first that sees db_ready low:%s",
+                   trial, summary));
   endtask
 
   // An out-of-range doorbell against a command trap of the same guest,
