@@ -10,3 +10,8 @@ read_backend_constraints
 read_spef -corner slow $backend_dir/final.spef
 read_spef -corner fast $backend_dir/final.spef
 report_corners final_888.9
+
+# Endpoints that miss setup, both corners together.
+set summary [open $reports/final_888.9_summary.txt a]
+puts $summary "setup_violating_endpoints [sta::endpoint_violation_count max]"
+close $summary

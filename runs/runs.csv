@@ -17,8 +17,9 @@ backend-4,20b2838,global route (placed netlist of cf6bf4a),0.8,0.0,11.6,0,not ru
 backend-5,b96ded3,global route (whole flow rebuilt from synthesis by make final),0.9,0.0,12.1,0,not run,not recorded
 backend-6,b96ded3,detailed route iteration 0 (stopped after 65 min; 45346 violations at 90% of the first pass),not run,not run,not run,0,not run,not recorded
 closure-8,8fcb839,global placement and repair_design (48 guests; one-hot guest selects),-1.3,-1.3,23.2,not run,not run,11605
-backend-7,1a83c76,detailed route stopped after 3 passes (24556 violations); figures at global route (frozen RTL rebuilt from synthesis; derived outline),-1.2,-1.2,8.5,0,24556 (router; not converged),not recorded
-backend-8,5c81a3e,global route (frozen RTL placed at density 0.45; databases before placement from backend-7),2.1,0.0,14.6,0,not run,not recorded
-backend-9,3c5c8c8,detailed route at 117 violations after 8 passes and not converged (figures at global route; HB delay cells for hold; M2 and M3 held back),0.0,0.0,9.2,0,117 (router; not converged),not recorded
-backend-10,ad6b60c,final (routed with 1 router violation; GDS; gated clock nets without the double-spacing rule),-95.8,-6699.1,0.6,0,1 (router),not recorded
-backend-11,e30f2c3,final after the timing ECO and a full second route (grid rebuilt; database saved without the router patches),-98.9,-3291.0,-4.1,0,1 (router),not recorded
+backend-7,1a83c76,detailed route stopped after 3 passes (24556 violations); figures at global route (frozen RTL rebuilt from synthesis; derived outline),-1.2,-1.2,8.5,0,24556 (router; not converged),not recorded (database not kept)
+backend-8,5c81a3e,global route (frozen RTL placed at density 0.45; databases before placement from backend-7),2.1,0.0,14.6,0,not run,not recorded (database not kept)
+backend-9,3c5c8c8,detailed route at 117 violations after 8 passes and not converged (figures at global route; HB delay cells for hold; M2 and M3 held back),0.0,0.0,9.2,0,117 (router; not converged),not recorded (database not kept)
+backend-10,ad6b60c,final (routed with 1 router violation; GDS; gated clock nets without the double-spacing rule),-95.8,-6699.1,0.6,0,1 (router),13021 (standard cells; macros 13786)
+backend-11,e30f2c3,final after the timing ECO and a full second route (grid rebuilt; database saved without the router patches),-98.9,-3291.0,-4.1,0,1 (router),13171 (standard cells; macros 13786)
+backend-12,3074bae,final (status select in two stages; fixed outline and macro gap; grid in flow/pdn.tcl; fitted wire values; balanced tree; routed with 0 violations; ECO of 3 swaps and 7 slew buffers with 40 nets routed again),8.2,0.0,5.5,0,0 (router),13352 (standard cells; macros 13786)
