@@ -33,9 +33,10 @@ The Status column gives the state of the covering runs:
   and the pipeline model of the ownership-write barrier (473,123 states),
   with no error.
 - The full pass has run: whole sign-off runs on routed databases, S1 on run
-  backend-10 and S2 to S4 on run backend-11 (runs/backend-10.rst,
-  runs/backend-11.rst). None signs off, so a finding that rests on setup
-  timing, IR drop or routing stays open until a run closes it.
+  backend-10, S2 to S4 on run backend-11 and S5 on run backend-12
+  (runs/backend-10.rst, runs/backend-11.rst, runs/backend-12.rst). S5
+  passes setup, hold, clocks, IR drop, routing, DRC and LVS, and fails
+  only on nine slew pins, so it does not sign off.
 
 An assertion named in the table was checked by name in the RTL. Where one
 was planned and not built, the Status column says so.
@@ -193,9 +194,9 @@ Serious
        trial run reports the slack against 888.9 ps too.
      - placed timing of the trial netlist at both periods, full pass, ECO
        rounds
-     - Open. The routed base misses 925.9 ps itself at SS (-95.8 ps in S1,
-       -98.9 ps on backend-11) and 888.9 ps by 131.7 ps (backend-10), so
-       the margin is not carried yet.
+     - Open. The routed base meets 925.9 ps at SS in S5 (+8.2 ps, run
+       backend-12) and misses 888.9 ps by 27.7 ps over 39 endpoints, which
+       the ECO rounds have to take (runs/backend-12.rst).
    * - S1
      - A beat overwrites a buffered command. A guest restarts at index 1
        with ``cmd_ready`` low, occupancy 7, fetch pointer 8, tail 20 and a
@@ -374,9 +375,10 @@ Minor
        within 10%.
      - scan shift simulation, chain report of the full pass
      - scan shift simulation (``scripts/scan_flush.py``) passes on the
-       final netlists of runs backend-10 and backend-11, 16 chains, chain
-       15 the 430 rr_clk flops; sign-off's crossings group passes in S1 and
-       S2, so no chain ends on a synchroniser's first stage.
+       final netlists of runs backend-10, backend-11 and backend-12, 16
+       chains, chain 15 the 430 rr_clk flops; sign-off's crossings group
+       passes in S1, S2 and S5, so no chain ends on a synchroniser's first
+       stage.
    * - M7
      - If retire only writes the output queue, a command reaches the pins a
        cycle later and the spare cycles shrink.
@@ -398,9 +400,9 @@ Minor
        assumption.
      - full pass (static IR with those sources)
      - The sources are computed (23 feed points a rail) and sign-off's IR
-       group runs with them: 17.6% on VDD in S1 with the grid of
-       flow/pdn.tcl, 2.43% in a trial with the grid that the ECO builds
-       (runs/backend-11.rst). Open: the limit is 2%.
+       group runs with them: 17.6% on VDD in S1, then 1.84% on VDD and
+       1.79% on VSS in S5 with the grid of runs/grid-2.rst (run
+       backend-12). Met.
    * - F4
      - The in-pipeline count is five bits. An output queue of more than 31
        commands would let one guest wrap it, and enable or resume would be
@@ -442,7 +444,7 @@ Minor
        scan pins sit between 135 and 225 um.
      - CI floorplan check, full pass
      - The CI floorplan check passes; sign-off's grid and placement groups
-       pass in S1 and S2, and scripts/power_sources.py puts no feed point
+       pass in S1, S2 and S5, and scripts/power_sources.py puts no feed point
        in the keep-out.
    * - F8
      - The doorbell range check uses a head that may already count commands
@@ -497,9 +499,9 @@ Raised and not taken
      - full pass (skew at port registers)
      - S1 failed on one register (``u_fetch/r_data_q[7]``, 56.3 ps early
        against 46.3 ps), which the tree had hung on an upper branch. The
-       ECO gives it a leaf buffer of its own; scripts/check_clock.py then
-       reads -38.1 ps on backend-11, and S2's clocks group is in
-       runs/backend-11.rst.
+       ECO gave it a leaf buffer of its own on backend-11. With the balanced
+       tree of backend-12, S5 reads 38.8 ps at most and no port register
+       over (met).
    * - N2
      - Move the bit select beside the banks to remove 756 of the 768 return
        wires.

@@ -2,46 +2,41 @@
 
 Linen-CFE is the guest command fetch and validation front end of a server IOMMU. Each of 48 guests owns a command ring in memory. A doorbell marks a guest pending, a round robin picks one guest a cycle, and the fetch engine reads its ring over a 256-bit AXI4 read master into eight two-port command buffers. Two decode lanes check each command's opcode and reserved fields and look its stream and domain up in twelve ownership bitmap banks. Legal commands leave in guest order on a two-wide output to the command processor, and an illegal one goes to a trap log and a trap port, and stops only its own guest. The hypervisor sets up rings and bitmaps over a daisy-chained register ring on its own 100 MHz clock.
 
-The block is built flat in ASAP7 as `linen_cfe`, with 22 SRAM macros, for 1.08 GHz (base revision); it is routed, with GDS, and not signed off yet. The 1.125 GHz revision is to be reached later by timing ECO rounds on the base's routed database. The RTL is frozen at commit 4e716e7, and the outline (a 285.66 x 191.16 um die) was derived from that netlist at 48% starting utilization, as the specification shows under Floorplan.
+The block is built flat in ASAP7 as `linen_cfe`, with 22 SRAM macros, for 1.08 GHz (base revision). It is routed with GDS and not signed off: the last whole sign-off run (S5) passed 27 groups and failed one, electrical, on nine slew pins. The 1.125 GHz revision is to be reached by timing ECO rounds on the base's routed database; those rounds have not started. The RTL was frozen at commit 4e716e7, and one change followed at f85d1da (the guest status select in two register stages, for the worst setup family of sign-off S4). The outline is a fixed 285.66 x 191.16 um die, as the specification derives it under Floorplan.
 
-![linen_cfe of the frozen RTL after the timing ECO, the grid rebuild and the second detailed route: guest state orange, retire blue, lookup red, command buffers green, fetch light blue, register ring olive, trap violet, dispatch yellow; macros white, keep-out dark red](doc/layout_routed.png)
+![linen_cfe, run backend-12: guest state orange, retire blue, lookup red, command buffers green, fetch light blue, register ring olive, trap violet, dispatch yellow; macros white, keep-out dark red](doc/layout_routed.png)
 
-The picture is the final database of run backend-11 (the flow of commit e30f2c3: backend-10's routed database, a timing ECO with the power grid rebuilt, then the whole block routed again), drawn by `make pictures`.
+The picture is the final database of run backend-12 (the flow of commit 3074bae, rebuilt from synthesis), drawn by `make pictures`.
 
 ## Targets and results
 
-Nothing is signed off yet. Four whole `signoff run`s have been made on routed databases of the frozen RTL, all with `--record`:
-
-- **S1**, on run backend-10 (the flow of commit ad6b60c; sign-off configuration of f041f4b): SIGNOFF FAIL, 23 groups passed, failed routing, ir, slack, clocks and electrical (runs/backend-10.rst).
-- **S2**, on run backend-11 (the flow of commit e30f2c3: backend-10's routed database, the timing ECO of flow/eco.tcl with the power grid rebuilt, and the whole block routed again): SIGNOFF FAIL, 21 groups passed, failed routing, drc, lvs, slack, clocks and electrical, ir open on its pending row. Its database held none of the router's patches (runs/backend-11.rst).
-- **S3**, on run backend-11 with its route run again by the flow of commit 8e3c8d0, which saves the database before the extraction (same route, same timing): SIGNOFF FAIL, 21 groups passed; drc and lvs failed only on S2's pending rows, under which nothing failed any more, and every other miss (routing, ir, slack, clocks, electrical) stands open on its pending row. Those two rows are now removed.
-- **S4**, the same database and flow as S3, run again by `make signoff SIGNOFF_ARGS=--record` at commit 9ca5893 with the narrowed pending list: **SIGNOFF OPEN**, 23 groups passed, open: routing, ir, slack, clocks and electrical, each miss on its pending row. runs/signoff.csv holds S4's figures (the same as S3's), and signoff/pending lists its misses.
-
-Other rows name their run: the back end's own stage reports (backend-9 to backend-11), scripts/check_*.py on the final views, and the CI run of a clean clone at 8e3c8d0. The flow's files at 8e3c8d0 and later rebuild backend-11 as S3 read it. SRAM timing rests on typical-only Liberty with a 10% derate, so every timing figure that touches an SRAM is an estimate.
+The figures come from sign-off run **S5**, `make signoff SIGNOFF_ARGS=--record` at commit 6c49684 on run backend-12 (the flow and RTL of commit 3074bae, rebuilt from synthesis into an empty build folder; the commits after it change no flow, RTL or constraint file), unless a row names another run. S5's verdict was **SIGNOFF FAIL**, 27 groups passed, failed: electrical. runs/signoff.csv holds its figures, runs/backend-12.rst its report lines, and signoff/pending its one miss. SRAM timing rests on typical-only Liberty with a 10% derate, so every timing figure that touches an SRAM is an estimate.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core_clk base, setup at SS, extracted | no negative slack at 925.9 ps | S3 and S2: -98.9 ps, TNS -3,291 ps (275 endpoints); S1: -95.8 ps, TNS -6,699 ps (266 of 33,127 endpoints) | S2, S1 | open |
-| hold, every mode and corner, extracted | no negative slack | S3 and S2: -4.1 ps at FF in both modes (a guest's occupancy flop behind a gated branch); S1: +0.8 ps (SS, a scan input) | S2, S1 | open |
-| setup at TT and FF, both modes; shift mode | no negative slack | S1: +133.0 ps TT, +182.5 ps FF; shift at least +4,305.9 ps | S1 | met in S1 |
-| slew and capacitance | Liberty limits (320 ps, 23.04 fF) | S3 and S2: 262 pins over at SS (worst 432 ps), 14 at TT, 5 at FF, capacitance met; S1: 796 pins over at SS (worst 551 ps), 2 over capacitance | S2, S1 | open |
-| port registers near the mean clock arrival | 5% of the period (46.3 ps) | S3 and S2: met, every port register within the limit (the ECO's leaf buffer; scripts/check_clock.py: -38.1 ps at SS); S1: 56.3 ps early (`u_fetch/r_data_q[7]`) | S2, S1 | met in S2 |
-| clock slew at the registers | 60 ps at typical | S3 and S2: 13 clock pins over at TT, worst 83.3 ps (`u_guest/g_guest[5].enabled_q`), after the ECO routed the clock nets again; S1: met | S2, S1 | open |
-| static IR drop | 2% per rail, fed every 50 um on M9 | S3 and S2: 2.43% VDD, 2.31% VSS (the grid that the ECO builds; worst at a command buffer); S1: 17.6% VDD, 16.4% VSS | S2, S1 | open |
-| detailed routing | no violation | 1 violation in every route: M4 spacing where the ring-table and trap RAMs abut (it needs a gap between them in the floorplan and a full rebuild; not yet made); no antenna violation (the kit has no antenna rules) | S2, S1 | open |
-| LVS, DRC | pass | S4, S3 and S1: both pass (DRC on the command's sample of windows); S2 failed both on a database saved without the router's patches | S3, S1 | met in S3 |
-| global route overflow | none | none (backend-9; backend-11 again after the grid rebuild) | backend-11 | met |
-| same design against the final clock | reported | -131.7 ps at 888.9 ps at SS, TNS -21,812 ps (backend-10, `make final-888`) | backend-10 | for the ECO rounds |
-| peak throughput, lanes on different banks | 2,000 commands a kcycle | 2,000 | S1, S2 (bench group) | met |
-| throughput with every pair on one bank | 1,000 commands a kcycle | 1,000 | S1, S2 | met |
-| buffer read to pins, no conflicts | 8 cycles | 6 validated, 8 trapped (every command without a bank conflict, ownership write or back-pressure) | `make bench-latency` in `make signoff` for S2 | met in simulation |
-| mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 (CI); S1's draw: passed, survivor 25 | CI, S1 | met, 1 survivor open |
-| coverage | 90% lines and branches | 99.2% of lines, 98.2% of branches | CI, S1 | met |
-| gate-level bench, netlist against RTL, equivalence, structure, crossings, macros, placement, SDC, exceptions | pass | pass in S1 (gatesim 22 of 22 on the final netlist; rtl: 74 of 49,033 compare points rest on 20,000 random cycles, not proof) | S1 | met in S1 |
-| scan chain flush | every chain shifts | pass on the final netlist (16 chains) | scripts/scan_flush.py, backend-11 | met |
-| cells | about 50,000 (ceiling 100,000) | 69,351 synthesized, 85,436 routed | S2, backend-11 | over the plan, see below |
-| SLVT share | 35% cap, 25% in the base | 14.90% of cells (scripts/check_cells.py; 52.6% utilization over the core without the keep-out) | backend-11 | met |
-| utilization at start | 48% | 47.7% over the core without the keep-out | backend-7 floorplan | met |
+| core_clk base, setup at SS, extracted | no negative slack at 925.9 ps | +8.2 ps (func); +4,303.9 ps in shift | S5 | met |
+| setup at TT and FF | no negative slack | +117.7 ps TT, +171.6 ps FF | S5 | met |
+| hold, every mode and corner | no negative slack | +20.3 ps SS, +5.5 ps FF | S5 | met |
+| slew and capacitance | Liberty limits (320 ps, 23.04 fF) | 9 pins over the slew limit at SS in both modes (worst 417 ps), all BUFx2 driving constant AXI address-channel outputs from 140 um away; 0 at TT and FF; capacitance met (worst 20.3 fF) | S5 | open |
+| port registers near the mean clock arrival | 5% of the period (46.3 ps) | 38.8 ps, 0 of 794 over | S5 | met |
+| clock slew at the registers | 60 ps at typical | 29.9 ps | S5 | met |
+| static IR drop | 2% per rail, fed every 50 um on M9 | 1.84% VDD, 1.79% VSS (macro power from the kit's Liberty, 115 mW against the specification's 24.8 mW) | S5 | met |
+| detailed routing | no violation | 0 (first route and the ECO's route); the kit has no antenna rules | S5 | met |
+| LVS, DRC | pass | pass (DRC on the command's sample of windows) | S5 | met |
+| global route overflow | none | none | backend-12 | met |
+| same design at the fast revision's 888.9 ps | reported | -27.7 ps at SS, TNS -308.8 ps, 39 endpoints, SLVT 12.94% (`make final-888`) | backend-12 | for the ECO rounds |
+| peak throughput, lanes on different banks | 2,000 commands a kcycle | 2,000 | S5 (bench group) | met |
+| throughput with every pair on one bank | 1,000 commands a kcycle | 1,000 | S5 | met |
+| buffer read to pins, no conflicts | 8 cycles | 6 validated, 8 trapped | `make bench-latency` in S5's `make signoff` | met in simulation |
+| mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | S5 | met, 1 survivor |
+| coverage | 90% lines and branches | 99.2% of lines, 98.2% of branches | S5 | met |
+| gate-level bench, netlist against RTL, equivalence, structure, crossings, macros, placement, SDC | pass | pass (gatesim 24 of 24) | S5 | met |
+| scan chain flush | every chain shifts | pass on the final netlist (16 chains) | scripts/scan_flush.py in S5's `make signoff` | met |
+| SLVT share | 35% cap, 25% in the base | 12.94% of cells | scripts/check_cells.py, backend-12 | met |
+| utilization | 70% at most | 53.0% over the core without the keep-out | scripts/check_cells.py, backend-12 | met |
+| outline | 285.66 x 191.16 um | 54,606.8 um2 die (goal 54,330 to 54,880) | S5 goals | met |
+| cells | about 50,000 (ceiling 100,000) | 69,016 synthesized, 84,918 placed | S5 | over the plan, see below |
+| register insertion spread at SS | 60 ps (a plan figure, not a sign-off bar) | 91.4 ps on the extraction (39.7 ps at the tree stage) | scripts/check_clock.py, backend-12 | open |
 
 The guest count was set to 48, the lowest the specification allows, because the first synthesis gave 72,903 cells at 64 guests and 60,979 at 48 (`make rtl-cells`). The guest state costs about 560 cells a guest, mostly in its 48-way read selects.
 
@@ -49,33 +44,32 @@ Flat timing across a hierarchy does not apply, because the block is flat.
 
 ## What is closed and what is open
 
-Closed: the specification and interface (doc/), the design review table, the Murphi protocol model (`make model`), the full RTL with all 22 macros, frozen at 4e716e7, the outline derived from it, the testbench with eleven runs and the buffer-to-pin latency measurement, the mutant and coverage bars (coverage in CI since the freeze), the four-state run, lint, the trial netlist within the trial's timing criterion, and the first full pass: a routed `linen_cfe` with GDS, four whole sign-off runs in both modes and at every corner with their misses in signoff/pending, and `make signoff` running the project's own checks with the command.
+Closed: the specification and interface (doc/), the design review table, both Murphi models (`make model`), the full RTL with all 22 macros, the fixed outline, the testbench with twelve runs and the buffer-to-pin latency measurement, the mutant and coverage bars, the four-state run, lint, and every sign-off group of the base revision except electrical: setup and hold in both modes at every corner, clocks and port skew, static IR drop, routing, DRC and LVS (S5).
 
-Open, each with its figure above:
-- Setup at SS. The worst paths run from the guest status and pointer read selects (`u_guest/status_select`) through chains of BUFx2 with ten loads each to the status and pointer words, whose capture flops are clocked about 88 ps before the launch flops. The ECO's repair reached +28.9 ps on backend-10's wires, but the ECO then routed the whole block again, and the new wires undid it (runs/backend-11.rst). The detailed router did not route only the touched nets: with the other nets' wires kept, its first pass counted 3.5 million violations at 80%. The next round has to repair on the wires that stay.
-- Hold at FF after the second route (-4.1 ps, a guest's occupancy flop behind a gated branch): the clock nets were routed again with everything else.
-- Static IR drop: the grid of flow/pdn.tcl gave 17.6%. Trials on backend-10's database with denser M6 to M9 straps and closer macro straps took it to 2.43% (runs/backend-11.rst), and the ECO builds that grid. The worst nodes are the command buffers, where sign-off feeds a macro's current in at the middle of its middle M4 stripe. Next: the core's M5 at 5.4 um and M6 straps over the middle of the command buffers, and the grid moved into flow/pdn.tcl at the next full rebuild.
-- The routing violation where the ring-table and trap RAMs abut: the trap RAM's lowest M4 pin lies 48 nm from the other macro's obstruction, and wide metal needs 72 nm. It needs a gap in the floorplan and a full rebuild.
-- Clock slew at the registers: 13 clock pins over 60 ps at TT in S2 (worst 83.3 ps), met in S1; the ECO routed the clock nets again with everything else.
-- One mutant survives although the bars are met: bit 2 of the low part of the doorbell decode (rtl/cfe_guest.sv, `doorbell_hit`) stuck at 0. It lets guests 2, 10, 18, 26, 34 and 42 be picked one cycle earlier after a doorbell. The specification fixes no cycle for that pick, and no test catches it yet.
-- At 888.9 ps the routed base misses by 131.7 ps at SS (backend-10). The base does not carry the margin for the 1.125 GHz revision yet.
-- The ownership-write barrier is checked by the bench only. The protocol model leaves bitmap writes out, because the state space ran past five minutes.
-- Only the reenable run catches a tail stop racing a command trap in the same cycle.
-- Hold repair adds 828 buffers before routing (backend-9) and 57 more in the ECO, most of them delay cells on SRAM data inputs. Hold buffers keep 20 ps of setup.
+Open:
+- Slew at SS on nine constant AXI outputs (signoff/pending). Their BUFx2 drivers stand by the east edge, 140 um from the south-edge pins. The drivers of constant outputs must be placed at their pins, and those nets routed again. The base is not signed off until a whole run passes.
+- The register insertion spread at SS is 91.4 ps on the routed wires against the plan's 60 ps. The tree stage balances it to 39.7 ps, and the routes in the crowded guest rows move late branches by up to 50 ps. A second balance on the global-route estimate was tried and not taken (runs/cts-3.rst).
+- At 888.9 ps the routed base misses by 27.7 ps at SS over 39 endpoints (the tail clock gates' enables from `u_guest/s3_valid`). The faster revision's ECO rounds, its sign-off configuration, the hand-off views (`make handoff`) and the release have not been started.
+- One mutant survives: a guest clock gate's test enable inverted. The registers behind that gate only load values that they already hold when the gate opens, so no RTL run tells the mutant apart; this rests on reading the code, not on a proof.
+- The `scan_mode` branch of the reset synchronizer is not covered, and no run checks that the reset pins replace the synchronized resets in scan mode.
+- Sign-off takes the macros' power from the kit's Liberty (115 mW in all) rather than the specification's assumption (24.8 mW), so the IR figure is on the safe side.
+- Hold repair adds about 600 buffers before routing, most of them delay cells on SRAM data inputs. Hold buffers keep 20 ps of setup.
+- The ECO's detailed route visits the whole block in every pass, so 40 nets took 33 minutes, and a trial on backend-11 needed one retry on a pin without an access point (runs/eco-1.rst).
+
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls after checking its tools. It runs sign-off's function checks (lock, design, bench, mutants, coverage), the flow through placement with its checks and `signoff run --early`, the reference model's tests, the four-state run, the buffer-to-pin latency check and lint, and ends with a pass and fail tally. It took 11 minutes on a clean clone at 1e09954, and 12 minutes at 467ccfd (6 passed, 0 failed) while a detailed route shared the machine 15 minutes at 8e3c8d0 (6 passed, 0 failed) while a sign-off run and a detailed route shared the machine, and 14 minutes at bcc0027 (6 passed, 0 failed).
+The test command is `make ci`, which `.ci/run` calls after checking its tools. It runs sign-off's function checks (lock, design, bench, mutants, coverage), the flow through placement with its checks and `signoff run --early`, the reference model's tests, the four-state run, the buffer-to-pin latency check and lint, and ends with a pass and fail tally. On a clean clone with an empty HOME it took 17 minutes at 8187cd7 (6 passed, 0 failed) while a detailed route shared the machine, and 13 minutes at 6c49684 (6 passed, 0 failed) while a sign-off run shared it.
 
 | target | what it does |
 |---|---|
 | `make sim` | the bench, one Verilator build and every run of design.json |
 | `make bench-latency` | peak and traps runs, buffer read to pins at most 8 cycles |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
-| `make model` | the Murphi protocol model (Rumur, outside CI) |
+| `make model` | the two Murphi models, protocol and ownership-write barrier (Rumur, outside CI) |
 | `make flow-place`, `make flow-report` | synthesis, floorplan, power grid, scan, placement, timing at both periods |
-| `make final` | clock tree, repair, routing, the timing ECO and the second route, GDS (back end) |
-| `make final-888` | the routed base timed at the fast revision's 888.9 ps |
+| `make final` | clock tree, repair, routing, the timing ECO on the routed database (threshold swaps, then buffers with only their nets routed again), GDS |
+| `make final-888` | the routed base timed at the fast revision's 888.9 ps, with its failing endpoints counted |
 | `make signoff` | the IR feed points from the final database, then the latency check, the back end's own checks (SLVT share, utilization, port-register skew, scan flush) and the whole sign-off command, each run even when one before it fails; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make pictures` | the layout pictures from the placed and routed databases |
 
