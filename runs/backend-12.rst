@@ -146,10 +146,10 @@ netlist, with no pending row. It wrote runs/signoff.csv. Verdict::
 
 The nine pins are the outputs of BUFx2 cells that drive ``axi_araddr[3:0]``,
 ``axi_arlen[3:2]``, ``axi_arsize[2]``, ``axi_arburst[0]``, ``axi_arcache[1]``
-and ``axi_arprot[2]``, outputs that the interface fixes as constants. The
-buffers stand at about (280, 142) um, by the east edge, while the AXI pins
-are on the south edge, so each drives about 140 um of wire and the port's
-4 fF. The flow's slew repair on the extraction (flow/eco.tcl) found 4 other
+and ``axi_arprot[2]``, outputs that the interface fixes as constants. Each
+buffer and the tie cell that feeds it stand at about (280, 142) um, by the
+east edge, while the pins sit at x = 135 to 142 um on the south edge, so
+each buffer drives about 280 um of wire and the port's 4 fF. The flow's slew repair on the extraction (flow/eco.tcl) found 4 other
 nets and did not flag these. The fix is to place the drivers of constant
 outputs at their pins, and it needs another route of those nets; it was not
 made in this session. signoff/pending now lists the miss, and the run was

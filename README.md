@@ -17,7 +17,7 @@ The figures come from sign-off run **S5**, `make signoff SIGNOFF_ARGS=--record` 
 | core_clk base, setup at SS, extracted | no negative slack at 925.9 ps | +8.2 ps (func); +4,303.9 ps in shift | S5 | met |
 | setup at TT and FF | no negative slack | +117.7 ps TT, +171.6 ps FF | S5 | met |
 | hold, every mode and corner | no negative slack | +20.3 ps SS, +5.5 ps FF | S5 | met |
-| slew and capacitance | Liberty limits (320 ps, 23.04 fF) | 9 pins over the slew limit at SS in both modes (worst 417 ps), all BUFx2 driving constant AXI address-channel outputs from 140 um away; 0 at TT and FF; capacitance met (worst 20.3 fF) | S5 | open |
+| slew and capacitance | Liberty limits (320 ps, 23.04 fF) | 9 pins over the slew limit at SS in both modes (worst 417 ps), all BUFx2 driving constant AXI address-channel outputs from about 280 um of wire away; 0 at TT and FF; capacitance met (worst 20.3 fF) | S5 | open |
 | port registers near the mean clock arrival | 5% of the period (46.3 ps) | 38.8 ps, 0 of 794 over | S5 | met |
 | clock slew at the registers | 60 ps at typical | 29.9 ps | S5 | met |
 | static IR drop | 2% per rail, fed every 50 um on M9 | 1.84% VDD, 1.79% VSS (macro power from the kit's Liberty, 115 mW against the specification's 24.8 mW) | S5 | met |
@@ -47,7 +47,7 @@ Flat timing across a hierarchy does not apply, because the block is flat.
 Closed: the specification and interface (doc/), the design review table, both Murphi models (`make model`), the full RTL with all 22 macros, the fixed outline, the testbench with twelve runs and the buffer-to-pin latency measurement, the mutant and coverage bars, the four-state run, lint, and every sign-off group of the base revision except electrical: setup and hold in both modes at every corner, clocks and port skew, static IR drop, routing, DRC and LVS (S5).
 
 Open:
-- Slew at SS on nine constant AXI outputs (signoff/pending). Their BUFx2 drivers stand by the east edge, 140 um from the south-edge pins. The drivers of constant outputs must be placed at their pins, and those nets routed again. The base is not signed off until a whole run passes.
+- Slew at SS on nine constant AXI outputs (signoff/pending). Each BUFx2 driver and its tie cell stand by the east edge at about (280, 142) um, while the pins sit at x = 135 to 142 um on the south edge, about 280 um of wire away; the placer had no timing to pull them toward their pins, and the flow's slew repair did not flag them. The drivers of constant outputs must be placed at their pins, and those nets routed again. The base is not signed off until a whole run passes.
 - The register insertion spread at SS is 91.4 ps on the routed wires against the plan's 60 ps. The tree stage balances it to 39.7 ps, and the routes in the crowded guest rows move late branches by up to 50 ps. A second balance on the global-route estimate was tried and not taken (runs/cts-3.rst).
 - At 888.9 ps the routed base misses by 27.7 ps at SS over 39 endpoints (the tail clock gates' enables from `u_guest/s3_valid`). The faster revision's ECO rounds, its sign-off configuration, the hand-off views (`make handoff`) and the release have not been started.
 - One mutant survives: a guest clock gate's test enable inverted. The registers behind that gate only load values that they already hold when the gate opens, so no RTL run tells the mutant apart; this rests on reading the code, not on a proof.
