@@ -96,6 +96,22 @@ The project's own checks (``make signoff``)::
 
 Standard cells take 13,351.5 um2 and the macros 13,786.2 um2.
 
+Worst paths
+-----------
+
+The flow's own report on the final extraction (the same as sign-off's setup
+figure at SS, +8.2 ps), slack in ps::
+
+  setup, SS   u_guest/s3_valid -> u_guest/g_guest[12].u_tail_gate/u_icg            8.2
+              u_guest/s3_valid -> u_guest/g_guest[13].u_tail_gate/u_icg            8.7
+              u_guest/s3_valid -> u_guest/g_guest[10].u_tail_gate/u_icg           11.1
+  hold, FF    u_guest/g_guest[2].dispatch_blocked_q -> u_dispatch/u_pick/mask[3]   5.5
+              u_guest/g_guest[13].taken_q -> u_guest/g_guest[13].slot_valid_q[3]   5.9
+
+The status select family, S4's worst at -98.9 ps, is no longer among them.
+The setup family left is the tail clock gates' enables, which stage 3's
+valid bit reaches across the guest region.
+
 Against the fast revision's clock
 ---------------------------------
 

@@ -14,7 +14,7 @@ The figures come from sign-off run **S5**, `make signoff SIGNOFF_ARGS=--record` 
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core_clk base, setup at SS, extracted | no negative slack at 925.9 ps | +8.2 ps (func); +4,303.9 ps in shift | S5 | met |
+| core_clk base, setup at SS, extracted | no negative slack at 925.9 ps | +8.2 ps (func; `u_guest/s3_valid` to the tail clock gates' enables, worst paths in runs/backend-12.rst); +4,303.9 ps in shift | S5 | met |
 | setup at TT and FF | no negative slack | +117.7 ps TT, +171.6 ps FF | S5 | met |
 | hold, every mode and corner | no negative slack | +20.3 ps SS, +5.5 ps FF | S5 | met |
 | slew and capacitance | Liberty limits (320 ps, 23.04 fF) | 9 pins over the slew limit at SS in both modes (worst 417 ps), all BUFx2 driving constant AXI address-channel outputs from about 280 um of wire away; 0 at TT and FF; capacitance met (worst 20.3 fF) | S5 | open |
