@@ -59,7 +59,7 @@ Open:
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls after checking its tools. It runs sign-off's function checks (lock, design, bench, mutants, coverage), the flow through placement with its checks and `signoff run --early`, the reference model's tests, the four-state run, the buffer-to-pin latency check and lint, and ends with a pass and fail tally. On a clean clone with an empty HOME it took 17 minutes at 8187cd7 (6 passed, 0 failed) while a detailed route shared the machine, and 13 minutes at 6c49684 (6 passed, 0 failed) while a sign-off run shared it.
+The test command is `make ci`, which `.ci/run` calls after checking its tools. It runs sign-off's function checks (lock, design, bench, mutants, coverage), the flow through placement with its checks and `signoff run --early`, the reference model's tests, the four-state run, the buffer-to-pin latency check and lint, and ends with a pass and fail tally. On a clean clone with an empty HOME it took 17 minutes at 8187cd7 (6 passed, 0 failed) while a detailed route shared the machine, 13 minutes at 6c49684 (6 passed, 0 failed) while a sign-off run shared it, and 13 minutes at d63f2ff (6 passed, 0 failed).
 
 | target | what it does |
 |---|---|
