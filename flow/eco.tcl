@@ -155,6 +155,69 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# CONSTANT OUTPUTS
+# An output that the interface fixes is driven by a port buffer from a tie
+# cell. Placement leaves such a pair wherever the tie was made, and in
+# backend-12 nine of them stood 280 um from their pins, over the slew limit.
+# Each pair more than 20 um from its pin moves to the core edge beside it.
+set core [$block getCoreArea]
+set moved_insts {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set buffer NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set input_net [[$buffer findITerm A] getNet]
+  set tie NULL
+  foreach iterm [$input_net getITerms] {
+    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      set tie [$iterm getInst]
+    }
+  }
+  if {$tie eq "NULL"} {
+    continue
+  }
+
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set box [$buffer getBBox]
+  set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
+  if {$distance < [um 20.0]} {
+    continue
+  }
+  set pair [list $buffer]
+  if {[llength [$input_net getITerms]] == 2} {
+    lappend pair $tie
+  }
+  set width 0
+  foreach inst $pair {
+    set width [expr {$width + [[$inst getMaster] getWidth]}]
+  }
+  set height [[$buffer getMaster] getHeight]
+  set x [expr {max([$core xMin], min($pin_x - $width / 2, [$core xMax] - $width))}]
+  set y [expr {max([$core yMin], min($pin_y - $height / 2, [$core yMax] - $height))}]
+  foreach inst $pair {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+    lappend moved_insts [$inst getName]
+  }
+  puts [format "eco: constant output %s, %s moved %.1f um to its pin" \
+          [$bterm getName] [join [lmap inst $pair {$inst getName}]] [to_um $distance]]
+}
+puts "eco: [llength $moved_insts] constant output cells moved"
+
+# Port register leaf buffers
 set core_period [get_property [get_clocks core_clk] period]
 set port_limit [expr {max(0.05 * $core_period, 30.0)}]
 set port_guard 8.0
@@ -215,7 +278,7 @@ foreach buffer $leaf_buffer_insts {
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $instances_before $name] && [$inst getPlacementStatus] eq "PLACED"
+  if {[dict exists $instances_before $name] && [$inst getPlacementStatus] eq "PLACED" && $name ni $moved_insts
       && [[$inst getMaster] getWidth] == [[[ord::get_db] findMaster [lindex [dict get $instances_before $name] 0]] getWidth]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
