@@ -1,0 +1,77 @@
+# FASTER REVISION: linen_cfe_fast at 888.9 ps, by timing ECO rounds on the
+# base's final database. Each round chooses its changes on its input's
+# extraction and applies them to a copy; the base's files are only read.
+FAST_DIR ?= $(BACKEND_ROOT)/build/fast
+FAST_PERIOD_PS := 888.9
+FAST_BASE_ODB := $(BACKEND_DIR)/final.odb
+FAST_BASE_SPEF := $(BACKEND_DIR)/final.spef
+FAST_ENV = PROJECT_ROOT=$(BACKEND_ROOT) FLOW_DIR=$(BACKEND_ROOT)/build/flow \
+  BACKEND_DIR=$(FAST_DIR) BACKEND_THREADS=$(BACKEND_THREADS) LINEN_CORE_PERIOD_PS=$(FAST_PERIOD_PS)
+FAST_COMMON = flow/common.tcl flow/backend.tcl constraints/linen_cfe.sdc
+
+.PHONY: fast fast-checks fast-views
+fast: $(FAST_DIR)/final.gds
+
+# ROUND 1: threshold swaps
+# A swap keeps the cell's footprint and pins, so the round needs no routing
+# and the base's extraction times it.
+$(FAST_DIR)/stamps/fast_1_swap: $(FAST_BASE_ODB) $(FAST_BASE_SPEF) FORCE
+	@mkdir -p $(FAST_DIR)/stamps
+	@$(BACKEND_STAMP) $@ $(FAST_BASE_ODB) $(FAST_BASE_SPEF) \
+	  $(foreach f,eco/fast_swap.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS)
+
+$(FAST_DIR)/fast_1_swap.tcl: $(FAST_DIR)/stamps/fast_1_swap
+	mkdir -p $(FAST_DIR)/logs $(FAST_DIR)/reports
+	rm -f $@
+	set -o pipefail; cd $(FAST_DIR) && $(FAST_ENV) BACKEND_INPUT=$(FAST_BASE_ODB) ECO_SPEF=$(FAST_BASE_SPEF) ECO_ROUND=fast_1 \
+	  $(BACKEND_OPENROAD) -no_init -threads $(BACKEND_THREADS) -exit $(BACKEND_ROOT)/eco/fast_swap.tcl 2>&1 \
+	  | tee $(FAST_DIR)/logs/fast_1_swap.log > /dev/null \
+	  || { tail -30 $(FAST_DIR)/logs/fast_1_swap.log; exit 1; }
+	@test -f $@ || { echo "fast: fast_1_swap wrote no list"; exit 1; }
+
+$(FAST_DIR)/stamps/fast_1: $(FAST_BASE_ODB) $(FAST_DIR)/fast_1_swap.tcl FORCE
+	@$(BACKEND_STAMP) $@ $(FAST_BASE_ODB) $(FAST_BASE_SPEF) $(FAST_DIR)/fast_1_swap.tcl \
+	  $(foreach f,eco/fast_apply.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS)
+
+$(FAST_DIR)/fast_1.odb: $(FAST_DIR)/stamps/fast_1
+	rm -f $@
+	set -o pipefail; cd $(FAST_DIR) && $(FAST_ENV) BACKEND_INPUT=$(FAST_BASE_ODB) ECO_SPEF=$(FAST_BASE_SPEF) ECO_ROUND=fast_1 \
+	  $(BACKEND_OPENROAD) -no_init -threads $(BACKEND_THREADS) -exit $(BACKEND_ROOT)/eco/fast_apply.tcl 2>&1 \
+	  | tee $(FAST_DIR)/logs/fast_1.log > /dev/null \
+	  || { tail -30 $(FAST_DIR)/logs/fast_1.log; exit 1; }
+	@test -f $@ || { echo "fast: fast_1 wrote no database"; exit 1; }
+
+# FINAL VIEWS
+# The base's finish stage on the last round: fill (none is free after a
+# swap), GDS, netlist, DEF, extraction and reports at 888.9 ps.
+FAST_LAST := $(FAST_DIR)/fast_1.odb
+
+$(FAST_DIR)/stamps/final: $(FAST_LAST) FORCE
+	@$(BACKEND_STAMP) $@ $(FAST_LAST) $(foreach f,flow/finish.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS)
+
+$(FAST_DIR)/final.odb: $(FAST_DIR)/stamps/final
+	rm -f $@
+	set -o pipefail; cd $(FAST_DIR) && $(FAST_ENV) BACKEND_INPUT=$(FAST_LAST) \
+	  $(BACKEND_OPENROAD) -no_init -threads $(BACKEND_THREADS) -exit $(BACKEND_ROOT)/flow/finish.tcl 2>&1 \
+	  | tee $(FAST_DIR)/logs/final.log > /dev/null \
+	  || { tail -30 $(FAST_DIR)/logs/final.log; exit 1; }
+	@test -f $@ || { echo "fast: final wrote no database"; exit 1; }
+
+$(FAST_DIR)/final.gds $(FAST_DIR)/final.v $(FAST_DIR)/final.def $(FAST_DIR)/final.spef: $(FAST_DIR)/final.odb
+	@test -f $@ || { echo "fast: final wrote no $(notdir $@)"; exit 1; }
+
+fast-views: $(FAST_DIR)/final.gds $(BACKEND_ROOT)/signoff/linen_cfe.sources.toml
+
+# CHECKS
+# As for the base, with the cap of 35% SLVT that the ECO rounds may use.
+fast-checks: $(FAST_DIR)/final.gds
+	@failed=""; \
+	$(BACKEND_PYTHON) $(BACKEND_ROOT)/scripts/check_cells.py --slvt-limit 35 $(FAST_DIR)/reports/final_cells.txt \
+	  || failed="$$failed check_cells"; \
+	$(BACKEND_PYTHON) $(BACKEND_ROOT)/scripts/check_clock.py $(FAST_DIR)/reports/final_clock_facts.txt \
+	  || failed="$$failed check_clock"; \
+	$(BACKEND_PYTHON) $(BACKEND_ROOT)/scripts/scan_flush.py --netlist $(FAST_DIR)/final.v \
+	  --chains $(BACKEND_ROOT)/build/flow/reports/scan_chains.txt --work $(FAST_DIR)/scan_flush \
+	  || failed="$$failed scan_flush"; \
+	if [ -n "$$failed" ]; then echo "fast-checks: FAIL$$failed"; exit 1; fi; \
+	echo "fast-checks: PASS check_cells check_clock scan_flush"
