@@ -11,7 +11,11 @@ proc eco_swap {name before after} {
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $before} {
     error "fast_apply: $name is not a $before"
   }
-  $inst swapMaster [[ord::get_db] findMaster $after]
+  set master [[ord::get_db] findMaster $after]
+  if {[$master getWidth] != [[$inst getMaster] getWidth] || [$master getHeight] != [[$inst getMaster] getHeight]} {
+    error "fast_apply: $after does not fit the place of $before ($name)"
+  }
+  $inst swapMaster $master
 }
 source $backend_dir/${round}_swap.tcl
 

@@ -81,7 +81,7 @@ $(eval $(call backend_stage,12_eco_route,$(BACKEND_DIR)/11_eco.odb,flow/eco_rout
 $(eval $(call backend_stage,final,$(BACKEND_DIR)/12_eco_route.odb,flow/finish.tcl,))
 
 # The GDS, netlist and DEF are written by the final stage with its database.
-$(BACKEND_DIR)/final.gds $(BACKEND_DIR)/final.v $(BACKEND_DIR)/final.def: $(BACKEND_DIR)/final.odb
+$(BACKEND_DIR)/final.gds $(BACKEND_DIR)/final.v $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.spef: $(BACKEND_DIR)/final.odb
 	@test -f $@ || { echo "backend: final wrote no $(notdir $@)"; exit 1; }
 
 # The routed base timed at the fast revision's 888.9 ps.

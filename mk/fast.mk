@@ -41,10 +41,39 @@ $(FAST_DIR)/fast_1.odb: $(FAST_DIR)/stamps/fast_1
 	  || { tail -30 $(FAST_DIR)/logs/fast_1.log; exit 1; }
 	@test -f $@ || { echo "fast: fast_1 wrote no database"; exit 1; }
 
+# ROUND 2: sizing and buffers
+# The paths left after the swaps are SLVT from end to end. Cells are sized
+# and buffered on the base's extraction (a swap moves no wire), legalized
+# among locked cells, and only the changed nets are routed again, by the
+# base's ECO route script in this folder.
+$(FAST_DIR)/stamps/fast_2: $(FAST_DIR)/fast_1.odb FORCE
+	@$(BACKEND_STAMP) $@ $(FAST_DIR)/fast_1.odb $(FAST_BASE_SPEF) \
+	  $(foreach f,eco/fast_size.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS)
+
+$(FAST_DIR)/fast_2.odb: $(FAST_DIR)/stamps/fast_2
+	rm -f $@
+	set -o pipefail; cd $(FAST_DIR) && $(FAST_ENV) BACKEND_INPUT=$(FAST_DIR)/fast_1.odb ECO_SPEF=$(FAST_BASE_SPEF) ECO_ROUND=fast_2 \
+	  $(BACKEND_OPENROAD) -no_init -threads $(BACKEND_THREADS) -exit $(BACKEND_ROOT)/eco/fast_size.tcl 2>&1 \
+	  | tee $(FAST_DIR)/logs/fast_2.log > /dev/null \
+	  || { tail -30 $(FAST_DIR)/logs/fast_2.log; exit 1; }
+	@test -f $@ || { echo "fast: fast_2 wrote no database"; exit 1; }
+
+$(FAST_DIR)/stamps/12_eco_route: $(FAST_DIR)/fast_2.odb FORCE
+	@$(BACKEND_STAMP) $@ $(FAST_DIR)/fast_2.odb \
+	  $(foreach f,flow/eco_route.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS)
+
+$(FAST_DIR)/12_eco_route.odb: $(FAST_DIR)/stamps/12_eco_route
+	rm -f $@
+	set -o pipefail; cd $(FAST_DIR) && $(FAST_ENV) BACKEND_INPUT=$(FAST_DIR)/fast_2.odb \
+	  $(BACKEND_OPENROAD) -no_init -threads $(BACKEND_THREADS) -exit $(BACKEND_ROOT)/flow/eco_route.tcl 2>&1 \
+	  | tee $(FAST_DIR)/logs/12_eco_route.log > /dev/null \
+	  || { tail -30 $(FAST_DIR)/logs/12_eco_route.log; exit 1; }
+	@test -f $@ || { echo "fast: 12_eco_route wrote no database"; exit 1; }
+
 # FINAL VIEWS
-# The base's finish stage on the last round: fill (none is free after a
-# swap), GDS, netlist, DEF, extraction and reports at 888.9 ps.
-FAST_LAST := $(FAST_DIR)/fast_1.odb
+# The base's finish stage on the last round: fill, GDS, netlist, DEF,
+# extraction and reports at 888.9 ps.
+FAST_LAST := $(FAST_DIR)/12_eco_route.odb
 
 $(FAST_DIR)/stamps/final: $(FAST_LAST) FORCE
 	@$(BACKEND_STAMP) $@ $(FAST_LAST) $(foreach f,flow/finish.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS)
