@@ -11,8 +11,8 @@ linen_cfe,exceptions,10
 linen_cfe,hold_slack_ns,0.005454
 linen_cfe,max_delays_ns,10.9259
 linen_cfe,period_ns,0.9259
-linen_cfe,power_mw,141.097
-linen_cfe,setup_slack_ns,0.008173
+linen_cfe,power_mw,141.094
+linen_cfe,setup_slack_ns,0.008498
 linen_cfe,synth_cells,69016
 linen_cfe,timed_endpoints,67910
-linen_cfe,wire_length_um,1.07474e+06
+linen_cfe,wire_length_um,1.06773e+06
