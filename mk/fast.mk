@@ -70,10 +70,33 @@ $(FAST_DIR)/12_eco_route.odb: $(FAST_DIR)/stamps/12_eco_route
 	  || { tail -30 $(FAST_DIR)/logs/12_eco_route.log; exit 1; }
 	@test -f $@ || { echo "fast: 12_eco_route wrote no database"; exit 1; }
 
+$(FAST_DIR)/12_eco_route.spef: $(FAST_DIR)/12_eco_route.odb
+	@test -f $@ || { echo "fast: 12_eco_route wrote no extraction"; exit 1; }
+
+# ROUND 3: one threshold swap on round 2's wires
+# The routed extraction of round 2 read about 11 ps below the estimate that
+# chose its sizes. The patch in eco/ gives the one swap that the two paths
+# left need; it is copied beside the database that it was chosen on.
+$(FAST_DIR)/fast_3_swap.tcl: $(BACKEND_ROOT)/eco/fast_3_swap.tcl
+	cp $< $@
+
+$(FAST_DIR)/stamps/fast_3: $(FAST_DIR)/12_eco_route.odb $(FAST_DIR)/fast_3_swap.tcl FORCE
+	@$(BACKEND_STAMP) $@ $(FAST_DIR)/12_eco_route.odb $(FAST_DIR)/12_eco_route.spef $(FAST_DIR)/fast_3_swap.tcl \
+	  $(foreach f,eco/fast_apply.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS)
+
+$(FAST_DIR)/fast_3.odb: $(FAST_DIR)/stamps/fast_3
+	rm -f $@
+	set -o pipefail; cd $(FAST_DIR) && $(FAST_ENV) BACKEND_INPUT=$(FAST_DIR)/12_eco_route.odb \
+	  ECO_SPEF=$(FAST_DIR)/12_eco_route.spef ECO_ROUND=fast_3 \
+	  $(BACKEND_OPENROAD) -no_init -threads $(BACKEND_THREADS) -exit $(BACKEND_ROOT)/eco/fast_apply.tcl 2>&1 \
+	  | tee $(FAST_DIR)/logs/fast_3.log > /dev/null \
+	  || { tail -30 $(FAST_DIR)/logs/fast_3.log; exit 1; }
+	@test -f $@ || { echo "fast: fast_3 wrote no database"; exit 1; }
+
 # FINAL VIEWS
 # The base's finish stage on the last round: fill, GDS, netlist, DEF,
 # extraction and reports at 888.9 ps.
-FAST_LAST := $(FAST_DIR)/12_eco_route.odb
+FAST_LAST := $(FAST_DIR)/fast_3.odb
 
 $(FAST_DIR)/stamps/final: $(FAST_LAST) FORCE
 	@$(BACKEND_STAMP) $@ $(FAST_LAST) $(foreach f,flow/finish.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS)

@@ -195,3 +195,57 @@ activity), against the 0.8 mW that the specification assumes for IR
 analysis. We did not find how the locked [power] table enters the figure.
 The IR figures above therefore rest on 115 mW of macro power where the
 specification assumes 24.8 mW in all, and are on the safe side.
+
+ECO round 2: constant outputs at their pins
+-------------------------------------------
+
+flow/eco.tcl now moves each constant output's port buffer and tie cell to
+the core edge beside its pin before any repair, when the pair stands more
+than 20 um away. ``make final`` ran 11_eco, 12_eco_route and the final
+stage again on the same routed database (10_route.odb and the same swap
+list), at commit 0b49de1. All 25 constant AXI outputs were found, each
+about 280 um from its pin::
+
+  eco: constant output axi_araddr[0], u_fetch/_4970_ u_fetch/_4970__72 moved 287.0 um to its pin
+  ...
+  eco: constant output axi_arsize[2], u_fetch/_4994_ u_fetch/_4994__1031 moved 284.3 um to its pin
+  eco: 50 constant output cells moved
+  eco: 57 changed cells, 62 more nets beside them
+  eco: 7 new instances, 123 nets touched, wires taken off 62
+  [INFO DRT-0199]   Number of violations = 364.     (first pass)
+  ... 67 ... 53 ... 0
+  [INFO DRT-0267] cpu time = 04:08:11, elapsed time = 00:36:54, memory = 38442.23 (MB), peak = 42549.66 (MB)
+  eco_route: 0 violations left
+
+The round's other steps did what they did before (3 swaps, 7 slew buffers,
+no hold repair). ``final_summary.txt``: setup +8.5 ps at SS, hold +7.3 ps
+at SS and +5.5 ps at FF, 84,918 cells, SLVT 12.94%.
+
+Sign-off S6
+-----------
+
+``make signoff-base SIGNOFF_ARGS=--record`` at commit d073efd (the flow of
+0b49de1; signoff 1.6d, 8 jobs, 37 minutes), with no pending row. It wrote
+runs/signoff.csv. Verdict::
+
+  SIGNOFF PASS linen_cfe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  make signoff-base: every part exited 0; only SIGNOFF PASS above is signed off
+
+==========================  =====================================  ======================================
+item                        S5                                     S6
+==========================  =====================================  ======================================
+slew at SS                  9 pins over, worst 417.1 ps            0 over, worst 317.1 ps (a flop's D)
+setup, func, SS / TT / FF   +8.2 / +117.7 / +171.6 ps              +8.5 / +117.9 / +172.2 ps
+hold, SS / FF               +20.3 / +5.5 ps                        +21.1 / +5.5 ps
+port skew, core_clk, SS     38.8 ps (at most 46.3)                 38.9 ps
+clock slew at TT            29.9 ps                                29.9 ps
+static IR drop              1.84% VDD, 1.79% VSS                   1.84% VDD, 1.79% VSS
+routing, DRC, LVS           0, pass, pass                          0, pass, pass
+mutants, coverage           29 of 30, 20 of 20; 99.2% / 98.2%      the same
+==========================  =====================================  ======================================
+
+The project's own checks in the same ``make signoff-base``: latency 6 and 8
+cycles, check_cells PASS (SLVT 12.94%, utilization 53.0%), check_clock
+PASS (register spread 91.4 ps at SS), scan_flush PASS on 16 chains. The
+worst slew pin is now a flop's data input in the guest rows at 317.1 ps,
+2.9 ps under the limit.

@@ -23,3 +23,4 @@ backend-9,3c5c8c8,detailed route at 117 violations after 8 passes and not conver
 backend-10,ad6b60c,final (routed with 1 router violation; GDS; gated clock nets without the double-spacing rule),-95.8,-6699.1,0.6,0,1 (router),13021 (standard cells; macros 13786)
 backend-11,e30f2c3,final after the timing ECO and a full second route (grid rebuilt; database saved without the router patches),-98.9,-3291.0,-4.1,0,1 (router),13171 (standard cells; macros 13786)
 backend-12,3074bae,final (status select in two stages; fixed outline and macro gap; grid in flow/pdn.tcl; fitted wire values; balanced tree; routed with 0 violations; ECO of 3 swaps and 7 slew buffers with 40 nets routed again),8.2,0.0,5.5,0,0 (router),13352 (standard cells; macros 13786)
+backend-12 ECO 2,0b49de1,final after a second ECO round on the same route (constant outputs' buffer and tie cell at their pins; 123 nets routed again); signed off by S6,8.5,0.0,5.5,0,0 (router),13352 (standard cells; macros 13786)
