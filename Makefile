@@ -14,36 +14,30 @@ signoff-early:
 
 FAST_SIGNOFF_CONFIG := signoff/linen_cfe_fast.toml
 
-# Full sign-off of both revisions: the bench's latency, the back end's own
-# checks and every group of the command, in every mode and corner, then the
-# faster revision's checks, its run and its ECO budget. Each part runs even
+# Full sign-off of both revisions. Each revision's part runs the project's
+# own checks and every group of the command, in every mode and corner; the
+# faster revision's part also holds its ECO budget. Every part runs even
 # when one before it fails, and the target fails if any part did.
 signoff: signoff-views fast-views
 	@failed=""; \
-	$(MAKE) --no-print-directory bench-latency || failed="$$failed bench-latency"; \
-	$(MAKE) --no-print-directory backend-checks || failed="$$failed backend-checks"; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory fast-checks || failed="$$failed fast-checks"; \
-	signoff run $(FAST_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff-fast"; \
-	python3 scripts/check_eco_budget.py build/signoff/linen_cfe_fast/report.json \
-	  build/backend/reports/final_cells.txt || failed="$$failed eco-budget"; \
+	$(MAKE) --no-print-directory signoff-base || failed="$$failed signoff-base"; \
+	$(MAKE) --no-print-directory signoff-fast || failed="$$failed signoff-fast"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL$$failed"; exit 1; fi; \
 	echo "make signoff: every part exited 0; only SIGNOFF PASS above is signed off"
 
-# One revision at a time, while working.
 signoff-base: signoff-views
 	@failed=""; \
 	$(MAKE) --no-print-directory bench-latency || failed="$$failed bench-latency"; \
 	$(MAKE) --no-print-directory backend-checks || failed="$$failed backend-checks"; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff-base: FAIL$$failed"; exit 1; fi; \
-	echo "make signoff-base: every part exited 0; only SIGNOFF PASS above is signed off"
+	echo "make signoff-base: every part exited 0"
 
 signoff-fast: fast-views
 	@failed=""; \
 	$(MAKE) --no-print-directory fast-checks || failed="$$failed fast-checks"; \
-	signoff run $(FAST_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff-fast"; \
+	signoff run $(FAST_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	python3 scripts/check_eco_budget.py build/signoff/linen_cfe_fast/report.json \
 	  build/backend/reports/final_cells.txt || failed="$$failed eco-budget"; \
 	if [ -n "$$failed" ]; then echo "make signoff-fast: FAIL$$failed"; exit 1; fi; \
-	echo "make signoff-fast: every part exited 0; only SIGNOFF PASS above is signed off"
+	echo "make signoff-fast: every part exited 0"

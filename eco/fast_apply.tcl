@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/backend.tcl
+source $::env(PROJECT_ROOT)/flow/eco_common.tcl
 load_backend $::env(BACKEND_INPUT)
 set block [ord::get_db_block]
 set round $::env(ECO_ROUND)
@@ -19,12 +20,7 @@ proc eco_swap {name before after} {
 }
 source $backend_dir/${round}_swap.tcl
 
-set open_nets 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr open_nets
-  }
-}
+set open_nets [open_net_count]
 if {$open_nets > 0} {
   error "fast_apply: $open_nets nets lost their wires in the threshold swaps"
 }

@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/backend.tcl
+source $::env(PROJECT_ROOT)/flow/eco_common.tcl
 load_backend $::env(BACKEND_INPUT)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -14,18 +15,7 @@ set_dont_use $backend_dont_use
 # changed lose their wires. Every other wire, the clock nets' above all,
 # stays as the first detailed route left it.
 
-# LAYERS
-# As at global route, so that the incremental global route of the touched
-# nets sees the same resources.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.40
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5-M7 0.10
-
-if {![grt::have_routes]} {
-  error "eco: the database has no global routes"
-}
+eco_layers
 
 # THRESHOLD SWAPS
 # The list that flow/eco_swap.tcl chose on this database's extraction. Each
@@ -40,12 +30,7 @@ proc eco_swap {name before after} {
 }
 source $backend_dir/11_swap.tcl
 
-set open_nets 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr open_nets
-  }
-}
+set open_nets [open_net_count]
 if {$open_nets > 0} {
   error "eco: $open_nets nets lost their wires in the threshold swaps"
 }
@@ -61,51 +46,6 @@ read_spef -corner fast $backend_dir/11_eco_in.spef
 report_corners 11_eco_applied
 
 # SNAPSHOT
-# Each instance's master, place and orientation, and each signal net's pins,
-# before any change.
-proc instance_key {inst} {
-  set box [$inst getBBox]
-  return [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
-}
-
-proc pin_key {inst} {
-  set box [$inst getBBox]
-  set master [$inst getMaster]
-  return [list [$master getWidth] [$box xMin] [$box yMin] [$inst getOrient]]
-}
-
-# A net's key holds its pins' cells by footprint and place, not by master,
-# so a threshold swap leaves it unchanged.
-proc net_key {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-                    [pin_key [$iterm getInst]]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [list PORT [$bterm getName]]
-  }
-  return [lsort $pins]
-}
-
-proc snapshot_instances {} {
-  set keys {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set keys [$inst getName] [instance_key $inst]
-  }
-  return $keys
-}
-
-proc snapshot_nets {} {
-  set keys {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial]} {
-      dict set keys [$net getName] [net_key $net]
-    }
-  }
-  return $keys
-}
-
 set instances_before [snapshot_instances]
 set nets_before [snapshot_nets]
 
@@ -139,21 +79,7 @@ proc register_latencies {scene_name} {
 # stops with a floating-point fault (dpl::Opendp::pointOffMacro) while that
 # grid is unset. A legalization with every cell locked sets it up and moves
 # nothing.
-proc lock_placed {} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  return $locked
-}
-set locked [lock_placed]
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+lock_insts [placed_insts]
 
 # CONSTANT OUTPUTS
 # An output that the interface fixes is driven by a port buffer from a tie
@@ -275,19 +201,7 @@ foreach buffer $leaf_buffer_insts {
 # Every instance that kept its footprint stays where it is: it is locked
 # around the legalization and placed again after it, so only new and
 # resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $instances_before $name] && [$inst getPlacementStatus] eq "PLACED" && $name ni $moved_insts
-      && [[$inst getMaster] getWidth] == [[[ord::get_db] findMaster [lindex [dict get $instances_before $name] 0]] getWidth]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+lock_insts [kept_insts $instances_before $moved_insts]
 check_placement -verbose
 global_connect
 
@@ -295,33 +209,12 @@ global_connect
 # Only nets whose pins, or whose pins' cells, moved or changed footprint
 # lose their wires; the next stage routes them inside the global routes that
 # the incremental global route gives them.
-set touched_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_key $net]} {
-    lappend touched_nets $net
-  }
-}
+set touched_nets [touched_nets $nets_before]
 set new_insts 0
 dict for {name key} [snapshot_instances] {
   if {![dict exists $instances_before $name]} {
     incr new_insts
   }
-}
-# The router also needs access to the pins of the cells beside a new or
-# moved cell: a trial on backend-11 stopped seven minutes into the first
-# pass with DRT-1231 on a flop's scan enable beside a slew buffer. The
-# signal nets of the cells in the same row within 0.3 um of a changed cell
-# lose their wires too (2 um all round took 8,497 nets for 123 cells).
-# Clock nets keep theirs.
-set bin_size [um 5.0]
-set bins {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend bins [list [expr {[$box xMin] / $bin_size}] [expr {[$box yMin] / $bin_size}]] $inst
 }
 set changed_insts {}
 dict for {name key} [snapshot_instances] {
@@ -330,47 +223,11 @@ dict for {name key} [snapshot_instances] {
     lappend changed_insts [$block findInst $name]
   }
 }
-set reach [um 0.3]
-set neighbour_nets {}
-foreach inst $changed_insts {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] + 1}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] - 1}]
-  for {set bx [expr {$x0 / $bin_size - 1}]} {$bx <= $x1 / $bin_size} {incr bx} {
-    for {set by [expr {$y0 / $bin_size - 1}]} {$by <= $y1 / $bin_size} {incr by} {
-      if {![dict exists $bins [list $bx $by]]} {
-        continue
-      }
-      foreach other [dict get $bins [list $bx $by]] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-            dict set neighbour_nets [$net getName] $net
-          }
-        }
-      }
-    }
-  }
-}
-foreach net $touched_nets {
-  dict unset neighbour_nets [$net getName]
-}
-puts "eco: [llength $changed_insts] changed cells, [dict size $neighbour_nets] more nets beside them"
-lappend touched_nets {*}[dict values $neighbour_nets]
+set neighbours [neighbour_nets $changed_insts $touched_nets]
+puts "eco: [llength $changed_insts] changed cells, [llength $neighbours] more nets beside them"
+lappend touched_nets {*}$neighbours
 
-set unrouted 0
-foreach net $touched_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
-  }
-}
+set unrouted [take_wires_off $touched_nets]
 puts "eco: $new_insts new instances, [llength $touched_nets] nets touched, wires taken off $unrouted"
 global_route -end_incremental -congestion_report_file $reports/11_eco_congestion.rpt
 

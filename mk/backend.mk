@@ -67,7 +67,7 @@ $(BACKEND_DIR)/11_swap.tcl: $(BACKEND_DIR)/stamps/11_swap
 
 $(BACKEND_DIR)/stamps/11_eco: $(BACKEND_DIR)/10_route.odb $(BACKEND_DIR)/11_swap.tcl FORCE
 	@$(BACKEND_STAMP) $@ $(BACKEND_DIR)/10_route.odb $(BACKEND_DIR)/11_swap.tcl \
-	  $(foreach f,flow/eco.tcl $(BACKEND_COMMON),$(BACKEND_ROOT)/$(f)) --
+	  $(foreach f,flow/eco.tcl flow/eco_common.tcl $(BACKEND_COMMON),$(BACKEND_ROOT)/$(f)) --
 
 $(BACKEND_DIR)/11_eco.odb: $(BACKEND_DIR)/stamps/11_eco
 	mkdir -p $(BACKEND_DIR)/logs $(BACKEND_DIR)/reports

@@ -31,7 +31,7 @@ $(FAST_DIR)/fast_1_swap.tcl: $(FAST_DIR)/stamps/fast_1_swap
 
 $(FAST_DIR)/stamps/fast_1: $(FAST_BASE_ODB) $(FAST_DIR)/fast_1_swap.tcl FORCE
 	@$(BACKEND_STAMP) $@ $(FAST_BASE_ODB) $(FAST_BASE_SPEF) $(FAST_DIR)/fast_1_swap.tcl \
-	  $(foreach f,eco/fast_apply.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS)
+	  $(foreach f,eco/fast_apply.tcl flow/eco_common.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS)
 
 $(FAST_DIR)/fast_1.odb: $(FAST_DIR)/stamps/fast_1
 	rm -f $@
@@ -48,7 +48,7 @@ $(FAST_DIR)/fast_1.odb: $(FAST_DIR)/stamps/fast_1
 # base's ECO route script in this folder.
 $(FAST_DIR)/stamps/fast_2: $(FAST_DIR)/fast_1.odb FORCE
 	@$(BACKEND_STAMP) $@ $(FAST_DIR)/fast_1.odb $(FAST_BASE_SPEF) \
-	  $(foreach f,eco/fast_size.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS)
+	  $(foreach f,eco/fast_size.tcl flow/eco_common.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS)
 
 $(FAST_DIR)/fast_2.odb: $(FAST_DIR)/stamps/fast_2
 	rm -f $@
@@ -82,7 +82,7 @@ $(FAST_DIR)/fast_3_swap.tcl: $(BACKEND_ROOT)/eco/fast_3_swap.tcl
 
 $(FAST_DIR)/stamps/fast_3: $(FAST_DIR)/12_eco_route.odb $(FAST_DIR)/fast_3_swap.tcl FORCE
 	@$(BACKEND_STAMP) $@ $(FAST_DIR)/12_eco_route.odb $(FAST_DIR)/12_eco_route.spef $(FAST_DIR)/fast_3_swap.tcl \
-	  $(foreach f,eco/fast_apply.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS)
+	  $(foreach f,eco/fast_apply.tcl flow/eco_common.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS)
 
 $(FAST_DIR)/fast_3.odb: $(FAST_DIR)/stamps/fast_3
 	rm -f $@

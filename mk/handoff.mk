@@ -10,7 +10,7 @@ HANDOFF_OPENROAD ?= openroad
 HANDOFF_STA ?= sta
 HANDOFF_PYTHON ?= python3
 
-HANDOFF_ECO_SCRIPTS = $(addprefix $(HANDOFF_ROOT)/flow/,eco_swap.tcl eco.tcl eco_route.tcl)
+HANDOFF_ECO_SCRIPTS = $(addprefix $(HANDOFF_ROOT)/flow/,eco_swap.tcl eco.tcl eco_common.tcl eco_route.tcl)
 HANDOFF_ECO_FILES = $(shell cd $(HANDOFF_ROOT) && test -d eco && find eco -type f | sort)
 
 .PHONY: handoff handoff-base handoff-fast
