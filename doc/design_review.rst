@@ -130,6 +130,11 @@ Serious
          bitmap write's crossing (reset_core), the ring alone every second
          core cycle across it (reset_ring), both together in each core cycle
          of a ring base write's crossing (reset_steps)
+       - in scan_mode, where the pins replace the synchronised resets: each
+         pin reaches its own domain at the first edge when it falls and when
+         it rises, and a core reset is seen on the ring side at once
+         (reset_both, which also checks that in functional mode neither pin
+         acts at the first edge)
      - All four runs pass in ``make sim``. Each run measures its crossing
        first, from the node taking the request to its response: 76 core
        cycles for a bitmap write and 64 for a ring base write. Before, the

@@ -340,8 +340,12 @@ Resets
   bitmap clear ends. A beat that arrives then has no read outstanding and is
   dropped and counted.
 - In scan_mode the reset pins act directly, without the synchronisers, and
-  the tester holds them static while the chains shift. No run checks that
-  branch yet (README, open list).
+  the tester holds them static while the chains shift. A reset pin then
+  reaches its own domain at the first edge of that domain's clock, in both
+  directions, and a core reset is seen on the ring side at once, so an own
+  request that arrives after ``rst_core_n`` falls is answered NOT_READY. The
+  bench's reset_both run checks this, and also checks that in functional
+  mode neither pin reaches its domain at the first edge.
 
 Scan
 ----
@@ -373,6 +377,15 @@ signoff``). The chain order is in the flow's report
 (``build/flow/reports/scan_chains.txt``) and is not yet part of the
 hand-off folder. Every clock gate is an ICGx1 whose test enable is
 ``scan_en``.
+
+The RTL has no chains, so a clock gate that stays shut in shift shows at no
+port. The reset_both run of ``make sim`` holds ``scan_en`` high for four
+rr_clk cycles with the core idle and checks that the output of every
+``cfe_clkgate`` (516 instances) rises at each edge of its clock. The check
+is bound into the gates, so sign-off's bench, which also runs on flattened
+netlists, is built without it. On the netlist the scan shift simulation
+covers the same fault, since the flops behind a shut gate would miss
+their shift clocks.
 
 AXI fabric
 ----------

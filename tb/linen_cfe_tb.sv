@@ -3352,6 +3352,202 @@ module linen_cfe_tb;
     finish_pass();
   endtask
 
+`ifdef CFE_LATENCY_PROBE
+  // SHIFT
+  // Each clock gate is watched from inside the design, so this part is built
+  // by make sim alone, like the latency probe. The RTL has no chains, so the
+  // only sign of shift is the gated clocks. The shift is taken with the core
+  // out of reset and idle, where nearly every functional enable is low, and
+  // the state it leaves is cleared by the reset that follows.
+  int    gate_count;
+  int    gate_edges;
+  int    gate_misses;
+  string gate_first_miss;
+
+  initial begin
+    gate_count = 0;
+    gate_edges = 0;
+    gate_misses = 0;
+    gate_first_miss = "";
+  end
+
+  // The design's assertions are off from the shift until its reset ends,
+  // because open gates load registers that hold invariants in operation.
+  task automatic scan_shift();
+    wait_core(50);
+    core_phase = 0;
+    $assertoff(0, dut);
+    @(negedge core_clk);
+    scan_en = 1'b1;
+    wait_ring(4);
+    @(negedge core_clk);
+    scan_en = 1'b0;
+    @(negedge core_clk);
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    clear_core_model();
+    #80.0;
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+    wait_core(4);
+    $asserton(0, dut);
+    bring_up();
+    if (gate_count == 0)
+      fail("no clock gate was watched in shift");
+    if (gate_misses != 0)
+      fail($sformatf("%0d of %0d gated clock edges missing in shift, first at %s",
+                     gate_misses, gate_edges, gate_first_miss));
+    note($sformatf("shift: %0d clock gates, every one of %0d gated edges present", gate_count, gate_edges));
+  endtask
+`endif
+
+  // SCAN MODE RESETS
+  // The ready outputs are flops that reset with their domain, so they show
+  // at which edge a reset pin reaches its domain. Every level is read at the
+  // falling edge after the rising edge that counts.
+  task automatic after_core_edges(input int edges);
+    repeat (edges) @(posedge core_clk);
+    @(negedge core_clk);
+  endtask
+
+  task automatic after_ring_edges(input int edges);
+    repeat (edges) @(posedge rr_clk);
+    @(negedge rr_clk);
+  endtask
+
+  task automatic expect_core_ready(input logic level, input string step);
+    if (axi_rready !== level)
+      fail($sformatf("axi_rready %b, expected %b, %s", axi_rready, level, step));
+    if (!level && db_ready !== 1'b0)
+      fail($sformatf("db_ready high, %s", step));
+  endtask
+
+  task automatic expect_ring_ready(input logic level, input string step);
+    if (rr_in_ready !== level)
+      fail($sformatf("rr_in_ready %b, expected %b, %s", rr_in_ready, level, step));
+  endtask
+
+  // Both pins are low whenever scan_mode changes, and have been for longer
+  // than the synchronisers take, so the domain resets do not glitch.
+  task automatic set_scan_mode(input logic level);
+    if (rst_core_n || rst_ring_n)
+      fail("scan_mode changed with a reset pin high");
+    @(negedge core_clk);
+    scan_mode = level;
+  endtask
+
+  task automatic scan_mode_resets();
+    logic [1:0]  status;
+    logic [63:0] word;
+    logic        delivered;
+    int          ticket;
+    logic [87:0] packet;
+    stop_traffic();
+    cmd_ready_mode = 0;
+    trap_ready_mode = 0;
+    drain(3000);
+    wait_core(100);
+    expect_core_ready(1'b1, "with the core running");
+    expect_ring_ready(1'b1, "with the ring idle");
+
+    // Functional mode
+    // Each pin passes two synchroniser stages, so its domain cannot see it at
+    // the first edge, and must by the fourth.
+    @(negedge core_clk);
+    rst_core_n = 1'b0;
+    clear_core_model();
+    after_core_edges(1);
+    expect_core_ready(1'b1, "one core_clk edge after rst_core_n fell in functional mode");
+    after_core_edges(3);
+    expect_core_ready(1'b0, "four core_clk edges after rst_core_n fell in functional mode");
+
+    @(negedge rr_clk);
+    rst_ring_n = 1'b0;
+    after_ring_edges(1);
+    expect_ring_ready(1'b1, "one rr_clk edge after rst_ring_n fell in functional mode");
+    after_ring_edges(3);
+    expect_ring_ready(1'b0, "four rr_clk edges after rst_ring_n fell in functional mode");
+    #80.0;
+
+    // Scan mode, release
+    // The pins replace the synchronised resets, so each ready output follows
+    // its pin at the first edge of its own clock.
+    set_scan_mode(1'b1);
+    wait_core(4);
+    @(negedge core_clk);
+    rst_core_n = 1'b1;
+    after_core_edges(1);
+    expect_core_ready(1'b1, "one core_clk edge after rst_core_n rose in scan mode");
+
+    @(negedge rr_clk);
+    rst_ring_n = 1'b1;
+    after_ring_edges(1);
+    expect_ring_ready(1'b1, "one rr_clk edge after rst_ring_n rose in scan mode");
+
+    bring_up();
+    wait_core(100);
+
+    // Scan mode, core assertion
+    // The pin falls while an own request waits at rr_in. In scan mode the
+    // ring side sees the core reset at once, so the request never starts to
+    // cross and is answered NOT_READY. Through the synchroniser it would be
+    // sent and then aborted with ERROR.
+    if (!u_ring.idle())
+      fail("ring host busy before the scan mode request");
+    ticket = u_ring.queue_request({OP_READ, 2'b00, rr_node_id, ADDR_NODE_INFO, 64'd0});
+    wait (rr_in_valid);
+    #0.1;
+    if (!rr_in_ready)
+      fail("rr_in_ready low in front of the scan mode request");
+    rst_core_n = 1'b0;
+    clear_core_model();
+    after_core_edges(1);
+    expect_core_ready(1'b0, "one core_clk edge after rst_core_n fell in scan mode");
+    while (!u_ring.answered(ticket))
+      @(posedge rr_clk);
+    u_ring.collect(ticket, packet, delivered);
+    if (!delivered || packet[83:82] != STATUS_NOT_READY)
+      fail($sformatf("own request taken just after rst_core_n fell in scan mode answered %0d (delivered %b), expected NOT_READY",
+                     packet[83:82], delivered));
+    #80.0;
+    @(negedge core_clk);
+    rst_core_n = 1'b1;
+    after_core_edges(1);
+    expect_core_ready(1'b1, "one core_clk edge after rst_core_n rose again in scan mode");
+    bring_up();
+
+    // Scan mode, ring assertion
+    @(negedge rr_clk);
+    rst_ring_n = 1'b0;
+    after_ring_edges(1);
+    expect_ring_ready(1'b0, "one rr_clk edge after rst_ring_n fell in scan mode");
+    #80.0;
+    @(negedge rr_clk);
+    rst_ring_n = 1'b1;
+    after_ring_edges(1);
+    expect_ring_ready(1'b1, "one rr_clk edge after rst_ring_n rose again in scan mode");
+    wait_ring(4);
+    ring_access(OP_READ, ADDR_NODE_INFO, '0, status, word);
+    if (status != STATUS_OK || word != 64'(num_guests))
+      fail($sformatf("NODE_INFO after a ring reset in scan mode answered %0d %h", status, word));
+`ifdef CFE_LATENCY_PROBE
+    scan_shift();
+`endif
+
+    // Back to functional mode through a reset of both
+    @(negedge core_clk);
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    clear_core_model();
+    #80.0;
+    set_scan_mode(1'b0);
+    wait_core(4);
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+    bring_up();
+    note("reset pins checked at the first edge in scan mode and synchronised in functional mode, in both directions");
+  endtask
+
   task automatic run_reset_both();
     logic [63:0] active;
     rr_node_id = 2'd3;
@@ -3417,6 +3613,9 @@ module linen_cfe_tb;
     stop_traffic();
     cmd_ready_mode = 0;
     drain(3000);
+    check_node_status(1'b1);
+
+    scan_mode_resets();
     check_node_status(1'b1);
     finish_pass();
   endtask
@@ -3560,3 +3759,46 @@ module linen_cfe_tb;
   initial begin #0.2; if (test_name == "reset_steps") run_reset_steps(); end
 
 endmodule
+
+`ifdef CFE_LATENCY_PROBE
+// Bound into every clock gate. While scan_en is high at a rising edge, the
+// gated clock must rise with that edge. The pin is read at the bench, not at
+// the gate, so a gate wired to the wrong test enable is caught as well.
+module cfe_tb_gate_watch (
+  input logic clk,
+  input logic gated_clk
+);
+
+  logic armed = 1'b0;
+  logic pulsed = 1'b0;
+  logic counted = 1'b0;
+
+  always @(posedge gated_clk)
+    pulsed = 1'b1;
+
+  always @(posedge clk)
+    armed = linen_cfe_tb.scan_en;
+
+  always @(negedge clk) begin
+    if (armed) begin
+      if (!counted)
+        linen_cfe_tb.gate_count++;
+      counted = 1'b1;
+      linen_cfe_tb.gate_edges++;
+      if (!pulsed) begin
+        if (linen_cfe_tb.gate_misses == 0)
+          linen_cfe_tb.gate_first_miss = $sformatf("%m");
+        linen_cfe_tb.gate_misses++;
+      end
+    end
+    armed = 1'b0;
+    pulsed = 1'b0;
+  end
+
+endmodule
+
+bind cfe_clkgate cfe_tb_gate_watch u_gate_watch (
+  .clk       (clk),
+  .gated_clk (gated_clk)
+);
+`endif
