@@ -496,6 +496,14 @@ module linen_cfe_tb;
     db_queue.push_back({6'(g), tail});
   endtask
 
+  // Waits until guest g can take count more commands and still keep the one
+  // free entry of the traffic. Writing past it would replace a command that
+  // the guest has not yet sent, and the checks would expect the new one.
+  task automatic wait_room(input int g, input int count);
+    while (int'(g_posted[g] - g_next[g]) + count > ring_entries(g) - 1)
+      @(posedge core_clk);
+  endtask
+
   // MONITORS
   logic        cmd_held;
   logic [1:0]  cmd_held_valid;
@@ -1702,7 +1710,9 @@ module linen_cfe_tb;
     int g;
     longint start_cycle;
     rr_node_id = 2'd2;
-    watchdog_cycles = 70000;
+    // The ring work after the window runs on rr_clk, so the run takes more
+    // core cycles at a shorter core_clk period: 70,000 ran out at 888.9 ps.
+    watchdog_cycles = 85000;
     fabric_latency_min = 6;
     fabric_latency_max = 40;
     fabric_arready_percent = 90;
@@ -3145,6 +3155,7 @@ module linen_cfe_tb;
     logic        delivered;
     stop_traffic();
     trap_ready_mode = 3;
+    wait_room(trap_guest_id, 2);
     post(trap_guest_id, 2, 1);
     wait_core(40);
     cmd_ready_mode = 3;
@@ -3562,6 +3573,7 @@ module linen_cfe_tb;
     // port holding work
     stop_traffic();
     trap_ready_mode = 3;
+    wait_room(12, 2);
     post(12, 2, 2);
     wait_core(40);
     cmd_ready_mode = 3;
