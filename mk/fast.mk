@@ -93,10 +93,40 @@ $(FAST_DIR)/fast_3.odb: $(FAST_DIR)/stamps/fast_3
 	  || { tail -30 $(FAST_DIR)/logs/fast_3.log; exit 1; }
 	@test -f $@ || { echo "fast: fast_3 wrote no database"; exit 1; }
 
+# ROUND 4: threshold swaps for 30 ps of margin
+# Sign-off F1 timed the input ports from another reference register than
+# the flow and read cmd_ready's paths 17 ps worse. Every path gets 30 ps
+# here, with the same swap choice as round 1 on round 3's wires.
+$(FAST_DIR)/stamps/fast_4_swap: $(FAST_DIR)/fast_3.odb $(FAST_DIR)/12_eco_route.spef FORCE
+	@$(BACKEND_STAMP) $@ $(FAST_DIR)/fast_3.odb $(FAST_DIR)/12_eco_route.spef \
+	  $(foreach f,eco/fast_margin.tcl eco/swap_choice.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS)
+
+$(FAST_DIR)/fast_4_swap.tcl: $(FAST_DIR)/stamps/fast_4_swap
+	rm -f $@
+	set -o pipefail; cd $(FAST_DIR) && $(FAST_ENV) BACKEND_INPUT=$(FAST_DIR)/fast_3.odb \
+	  ECO_SPEF=$(FAST_DIR)/12_eco_route.spef ECO_ROUND=fast_4 \
+	  $(BACKEND_OPENROAD) -no_init -threads $(BACKEND_THREADS) -exit $(BACKEND_ROOT)/eco/fast_margin.tcl 2>&1 \
+	  | tee $(FAST_DIR)/logs/fast_4_swap.log > /dev/null \
+	  || { tail -30 $(FAST_DIR)/logs/fast_4_swap.log; exit 1; }
+	@test -f $@ || { echo "fast: fast_4_swap wrote no list"; exit 1; }
+
+$(FAST_DIR)/stamps/fast_4: $(FAST_DIR)/fast_3.odb $(FAST_DIR)/fast_4_swap.tcl FORCE
+	@$(BACKEND_STAMP) $@ $(FAST_DIR)/fast_3.odb $(FAST_DIR)/12_eco_route.spef $(FAST_DIR)/fast_4_swap.tcl \
+	  $(foreach f,eco/fast_apply.tcl flow/eco_common.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS)
+
+$(FAST_DIR)/fast_4.odb: $(FAST_DIR)/stamps/fast_4
+	rm -f $@
+	set -o pipefail; cd $(FAST_DIR) && $(FAST_ENV) BACKEND_INPUT=$(FAST_DIR)/fast_3.odb \
+	  ECO_SPEF=$(FAST_DIR)/12_eco_route.spef ECO_ROUND=fast_4 \
+	  $(BACKEND_OPENROAD) -no_init -threads $(BACKEND_THREADS) -exit $(BACKEND_ROOT)/eco/fast_apply.tcl 2>&1 \
+	  | tee $(FAST_DIR)/logs/fast_4.log > /dev/null \
+	  || { tail -30 $(FAST_DIR)/logs/fast_4.log; exit 1; }
+	@test -f $@ || { echo "fast: fast_4 wrote no database"; exit 1; }
+
 # FINAL VIEWS
 # The base's finish stage on the last round: fill, GDS, netlist, DEF,
 # extraction and reports at 888.9 ps.
-FAST_LAST := $(FAST_DIR)/fast_3.odb
+FAST_LAST := $(FAST_DIR)/fast_4.odb
 
 $(FAST_DIR)/stamps/final: $(FAST_LAST) FORCE
 	@$(BACKEND_STAMP) $@ $(FAST_LAST) $(foreach f,flow/finish.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS)

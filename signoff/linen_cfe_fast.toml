@@ -5,10 +5,11 @@ patience = 3
 
 [vars]
 base_db = "build/backend/final.odb"  # the base's routed database
+fast_db = "build/fast/final.odb"     # a round's database, for its own equivalence run
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/fast/final.odb"
+odb = "$fast_db"
 gds = "build/fast/final.gds"
 
 # FROZEN
