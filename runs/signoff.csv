@@ -23,13 +23,14 @@ linen_cfe_fast,bench_workload_start_ns,2600
 linen_cfe_fast,cell_area_um2,13352.5
 linen_cfe_fast,core_area_um2,53581.5
 linen_cfe_fast,die_area_um2,54606.8
-linen_cfe_fast,eco_touched_cells,91
+linen_cfe_fast,eco_touched_cells,283
 linen_cfe_fast,excepted_endpoints,2788
 linen_cfe_fast,exceptions,10
 linen_cfe_fast,hold_slack_ns,0.005376
 linen_cfe_fast,max_delays_ns,10.8889
 linen_cfe_fast,period_ns,0.8889
-linen_cfe_fast,setup_slack_ns,-0.005633
+linen_cfe_fast,power_mw,144.005
+linen_cfe_fast,setup_slack_ns,0.001636
 linen_cfe_fast,synth_cells,69016
 linen_cfe_fast,timed_endpoints,67910
 linen_cfe_fast,wire_length_um,1.06774e+06
