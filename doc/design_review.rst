@@ -33,10 +33,12 @@ The Status column gives the state of the covering runs:
   and the pipeline model of the ownership-write barrier (473,123 states),
   with no error.
 - The full pass has run: whole sign-off runs on routed databases, S1 on run
-  backend-10, S2 to S4 on run backend-11 and S5 on run backend-12
-  (runs/backend-10.rst, runs/backend-11.rst, runs/backend-12.rst). S5
-  passes setup, hold, clocks, IR drop, routing, DRC and LVS, and fails
-  only on nine slew pins, so it does not sign off.
+  backend-10, S2 to S4 on run backend-11, S5 and S6 on run backend-12, and
+  the faster revision's sign-off runs F1 and F2 on run fast-1
+  (runs/backend-10.rst, runs/backend-11.rst, runs/backend-12.rst,
+  runs/fast-1.rst). Sign-off run S6 signs off the base revision, and
+  sign-off run F2 the faster one. These run names are not the case names
+  of the table below.
 
 An assertion named in the table was checked by name in the RTL. Where one
 was planned and not built, the Status column says so.
@@ -199,9 +201,12 @@ Serious
        trial run reports the slack against 888.9 ps too.
      - placed timing of the trial netlist at both periods, full pass, ECO
        rounds
-     - Open. The routed base meets 925.9 ps at SS in S5 (+8.2 ps, run
-       backend-12) and misses 888.9 ps by 27.7 ps over 39 endpoints, which
-       the ECO rounds have to take (runs/backend-12.rst).
+     - Met. The routed base meets 925.9 ps at SS in S6 (+8.5 ps, run
+       backend-12) and missed 888.9 ps by 27.4 ps. Four ECO rounds on its
+       final database (threshold swaps, sizes and buffers with 102 nets
+       routed again, one flop swap, swaps for 30 ps of margin) touched 283
+       of 84,918 cells (0.33%), each round proved equivalent, and sign-off
+       run F2 signs the faster revision off at 888.9 ps (runs/fast-1.rst).
    * - S1
      - A beat overwrites a buffered command. A guest restarts at index 1
        with ``cmd_ready`` low, occupancy 7, fetch pointer 8, tail 20 and a
@@ -406,8 +411,9 @@ Minor
      - full pass (static IR with those sources)
      - The sources are computed (23 feed points a rail) and sign-off's IR
        group runs with them: 17.6% on VDD in S1, then 1.84% on VDD and
-       1.79% on VSS in S5 with the grid of runs/grid-2.rst (run
-       backend-12). Met.
+       1.79% on VSS in S5 and S6 with the grid of runs/grid-2.rst (run
+       backend-12), and the same in sign-off run F2 on the faster revision.
+       Met.
    * - F4
      - The in-pipeline count is five bits. An output queue of more than 31
        commands would let one guest wrap it, and enable or resume would be
@@ -505,8 +511,9 @@ Raised and not taken
      - S1 failed on one register (``u_fetch/r_data_q[7]``, 56.3 ps early
        against 46.3 ps), which the tree had hung on an upper branch. The
        ECO gave it a leaf buffer of its own on backend-11. With the balanced
-       tree of backend-12, S5 reads 38.8 ps at most and no port register
-       over (met).
+       tree of backend-12, S6 reads 38.9 ps at most and no port register
+       over, and sign-off run F2 39.0 ps against the faster revision's
+       44.4 ps (met).
    * - N2
      - Move the bit select beside the banks to remove 756 of the 768 return
        wires.

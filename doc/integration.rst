@@ -24,13 +24,12 @@ Revisions and status
      - State
    * - ``linen_cfe`` (base)
      - 1.08 GHz (925.9 ps)
-     - Routed (run backend-12), not signed off. Sign-off run S5 on
-       backend-12 passed 27 groups and failed one, electrical, on nine slew
-       pins.
+     - Signed off: sign-off run S6 on backend-12 after its second ECO
+       round says SIGNOFF PASS (runs/backend-12.rst).
    * - ``linen_cfe_fast``
      - 1.125 GHz (888.9 ps)
-     - Timing ECO rounds on the base's routed database (``make fast``). No
-       round has been run yet.
+     - Four timing ECO rounds on the base's final database (run fast-1,
+       ``make fast``). Its sign-off run is F2 (runs/fast-1.rst).
 
 The fast revision keeps the base's RTL, function, macro placement, pins and
 clock tree, and only resizes, swaps thresholds, adds buffers and moves cells
@@ -123,9 +122,9 @@ Notes on the views:
   the GDS, and ``srams.csv`` says so for each master. The parent must bring
   the memories' layout before tape-out.
 
-``make handoff-base`` was run on copies of backend-12's final views with a
-stand-in file for the GDS, and built every view above. The fast revision's
-views have not been built, since ``build/fast`` does not exist yet.
+``make handoff-base`` and ``make handoff-fast`` were run on the final views
+that S6 and F2 sign off, and built every view above, with every SDC read
+back clean.
 
 Outline and keep-out
 --------------------
@@ -221,16 +220,16 @@ at that pitch or denser.
      - Run
    * - Static IR drop, VDD
      - 1.84%
-     - sign-off S5 on backend-12
+     - sign-off S6 on backend-12
    * - Static IR drop, VSS
      - 1.79%
-     - sign-off S5 on backend-12
+     - sign-off S6 on backend-12
    * - Power at the workload, TT
      - 141.1 mW
-     - sign-off S5 on backend-12
+     - sign-off S6 on backend-12
    * - of it in the macros
      - 115.2 mW
-     - sign-off S5 on backend-12
+     - sign-off S6 on backend-12
 
 Sign-off took the macros' power from the kit's Liberty at the workload's
 activity (5.98 mW for each command buffer), where the specification assumes
@@ -269,8 +268,8 @@ registers, not from the clock pin, so the parent must balance its clock
 tree to that point. The Liberty models already carry the insertion delay
 in their arcs, so a parent timed with them sees it directly. Sign-off holds
 every port register to within 5% of the period (46.3 ps at the base's
-period) of the mean. In S5 the worst was 38.8 ps, and none of the 794 port
-registers was over. The spread over all core_clk registers at SS is 91.4 ps on
+period, 44.4 ps at the fast revision's) of the mean. In S6 the worst was
+38.9 ps, and in F2 39.0 ps, and none of the 794 port registers was over. The spread over all core_clk registers at SS is 91.4 ps on
 the routed wires (backend-12), above the plan's 60 ps, which is not a
 sign-off limit.
 
@@ -372,8 +371,8 @@ There are 16 chains, stitched by location after the first placement.
 shift on core_clk and hold 1,012 or 1,013 flops each, and chain 15 holds
 the 430 rr_clk flops (the flow's chain report of backend-12). No chain mixes
 clocks or ends on the first stage of a synchroniser. Every chain shifted
-correctly on the final netlist (scripts/scan_flush.py in S5's ``make
-signoff``). The chain order is in the flow's report
+correctly on both revisions' final netlists (scripts/scan_flush.py in the
+``make signoff-base`` of S6 and the ``make signoff-fast`` of F2). The chain order is in the flow's report
 (``build/flow/reports/scan_chains.txt``) and is not yet part of the
 hand-off folder. Every clock gate is an ICGx1 whose test enable is
 ``scan_en``.
@@ -433,20 +432,15 @@ Estimates and open items
 
 The kit's SRAM views are typical only. Sign-off times them at every corner
 with a 10% derate, so every timing figure of a path that starts or ends at
-an SRAM is an estimate, the S5 setup and hold figures among them. The
+an SRAM is an estimate, the S6 and F2 setup and hold figures among them. The
 timing models are not affected, since no port arc passes an SRAM. The IR
 figures rest on the kit's macro power, which is above the specification's
 assumption (see Power).
 
 Not signed off, or not yet delivered:
 
-- The base revision. S5 failed electrical on nine slew pins at SS, all
-  buffers that drive constant AXI address-channel outputs from about 280 um
-  of wire away (runs/backend-12.rst). The ECO stage now moves those drivers
-  beside their pins (commit 0b49de1), so the base's final views will change
-  with the next build, and no sign-off run has judged the fix yet.
-- The fast revision, whose ECO rounds have not been run. Its hand-off views
-  do not exist yet.
+- Release 1.0, which is to be built from a clean checkout (README,
+  Release).
 - The SRAM layout, which the kit does not have.
 - The kit has no antenna rules, and DRC ran on the sign-off command's sample
-  of windows (S5).
+  of windows (S6, F2).

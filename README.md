@@ -2,64 +2,66 @@
 
 Linen-CFE is the guest command fetch and validation front end of a server IOMMU. Each of 48 guests owns a command ring in memory. A doorbell marks a guest pending, a round robin picks one guest a cycle, and the fetch engine reads its ring over a 256-bit AXI4 read master into eight two-port command buffers. Two decode lanes check each command's opcode and reserved fields and look its stream and domain up in twelve ownership bitmap banks. Legal commands leave in guest order on a two-wide output to the command processor, and an illegal one goes to a trap log and a trap port, and stops only its own guest. The hypervisor sets up rings and bitmaps over a daisy-chained register ring on its own 100 MHz clock.
 
-The block is built flat in ASAP7 as `linen_cfe`, with 22 SRAM macros, for 1.08 GHz (base revision). It is routed with GDS and not signed off: the last whole sign-off run (S5) passed 27 groups and failed one, electrical, on nine slew pins. The 1.125 GHz revision is to be reached by timing ECO rounds on the base's routed database; those rounds have not started. The RTL was frozen at commit 4e716e7, and one change followed at f85d1da (the guest status select in two register stages, for the worst setup family of sign-off S4). The outline is a fixed 285.66 x 191.16 um die, as the specification derives it under Floorplan.
+The block is built flat in ASAP7 as `linen_cfe`, with 22 SRAM macros, in two revisions. The base revision runs core_clk at 1.08 GHz (925.9 ps) and is signed off: sign-off run S6 on run backend-12 says SIGNOFF PASS. The faster revision, `linen_cfe_fast`, runs core_clk at 1.125 GHz (888.9 ps) and is made by three timing ECO rounds on the base's routed database (run fast-1), with the same RTL, pins, macros and clock tree. Its sign-off run F2 says SIGNOFF PASS at 888.9 ps, with 283 of the base's 84,918 cells touched (0.33%). The RTL was frozen at commit 4e716e7, and one change followed at f85d1da (the guest status select in two register stages). The outline is a fixed 285.66 x 191.16 um die, as the specification derives it under Floorplan.
 
-![linen_cfe, run backend-12: guest state orange, retire blue, lookup red, command buffers green, fetch light blue, register ring olive, trap violet, dispatch yellow; macros white, keep-out dark red](doc/layout_routed.png)
+![linen_cfe, run backend-12 after its second ECO round: guest state orange, retire blue, lookup red, command buffers green, fetch light blue, register ring olive, trap violet, dispatch yellow; macros white, keep-out dark red](doc/layout_routed.png)
 
-The picture is the final database of run backend-12 (the flow of commit 3074bae, rebuilt from synthesis), drawn by `make pictures`.
+The picture is the base's final database (run backend-12 after its second ECO round, the database that S6 signs off), drawn by `make pictures`. The faster revision differs from it in 283 cells and 158 rerouted nets, which the picture does not resolve.
 
 ## Targets and results
 
-The figures come from sign-off run **S5**, `make signoff SIGNOFF_ARGS=--record` at commit 6c49684 on run backend-12 (the flow and RTL of commit 3074bae, rebuilt from synthesis into an empty build folder; the commits after it change no flow, RTL or constraint file), unless a row names another run. S5's verdict was **SIGNOFF FAIL**, 27 groups passed, failed: electrical. runs/signoff.csv holds its figures, runs/backend-12.rst its report lines, and signoff/pending its one miss. SRAM timing rests on typical-only Liberty with a 10% derate, so every timing figure that touches an SRAM is an estimate.
+The base's figures come from sign-off run **S6**, `make signoff-base SIGNOFF_ARGS=--record` at commit d073efd on run backend-12 after its second ECO round (flow of commit 0b49de1): **SIGNOFF PASS**, 28 groups passed. The faster revision's come from sign-off run **F2**, `make signoff-fast SIGNOFF_ARGS=--record` at commit d50cbd7 on run fast-1 after its fourth ECO round (scripts of commit 90953da): **SIGNOFF PASS**, 29 groups passed. The sign-off runs F1 and F2 are named apart from the review's case names. runs/signoff.csv holds the figures of both runs, runs/backend-12.rst and runs/fast-1.rst their report lines. SRAM timing rests on typical-only Liberty with a 10% derate, so every timing figure that touches an SRAM is an estimate.
 
-| target | limit | measured | run | state |
-|---|---|---|---|---|
-| core_clk base, setup at SS, extracted | no negative slack at 925.9 ps | +8.2 ps (func; `u_guest/s3_valid` to the tail clock gates' enables, worst paths in runs/backend-12.rst); +4,303.9 ps in shift | S5 | met |
-| setup at TT and FF | no negative slack | +117.7 ps TT, +171.6 ps FF | S5 | met |
-| hold, every mode and corner | no negative slack | +20.3 ps SS, +5.5 ps FF | S5 | met |
-| slew and capacitance | Liberty limits (320 ps, 23.04 fF) | 9 pins over the slew limit at SS in both modes (worst 417 ps), all BUFx2 driving constant AXI address-channel outputs from about 280 um of wire away; 0 at TT and FF; capacitance met (worst 20.3 fF) | S5 | open |
-| port registers near the mean clock arrival | 5% of the period (46.3 ps) | 38.8 ps, 0 of 794 over | S5 | met |
-| clock slew at the registers | 60 ps at typical | 29.9 ps | S5 | met |
-| static IR drop | 2% per rail, fed every 50 um on M9 | 1.84% VDD, 1.79% VSS (macro power from the kit's Liberty, 115 mW against the specification's 24.8 mW) | S5 | met |
-| detailed routing | no violation | 0 (first route and the ECO's route); the kit has no antenna rules | S5 | met |
-| LVS, DRC | pass | pass (DRC on the command's sample of windows) | S5 | met |
-| global route overflow | none | none | backend-12 | met |
-| same design at the fast revision's 888.9 ps | reported | -27.7 ps at SS, TNS -308.8 ps, 39 endpoints, SLVT 12.94% (`make final-888`) | backend-12 | for the ECO rounds |
-| peak throughput, lanes on different banks | 2,000 commands a kcycle | 2,000 | S5 (bench group) | met |
-| throughput with every pair on one bank | 1,000 commands a kcycle | 1,000 | S5 | met |
-| buffer read to pins, no conflicts | 8 cycles | 6 validated, 8 trapped | `make bench-latency` in S5's `make signoff` | met in simulation |
-| mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | S5 | met, 1 survivor |
-| coverage | 90% lines and branches | 99.2% of lines, 98.2% of branches | S5 | met |
-| gate-level bench, netlist against RTL, equivalence, structure, crossings, macros, placement, SDC | pass | pass (gatesim 24 of 24) | S5 | met |
-| scan chain flush | every chain shifts | pass on the final netlist (16 chains) | scripts/scan_flush.py in S5's `make signoff` | met |
-| SLVT share | 35% cap, 25% in the base | 12.94% of cells | scripts/check_cells.py, backend-12 | met |
-| utilization | 70% at most | 53.0% over the core without the keep-out | scripts/check_cells.py, backend-12 | met |
-| outline | 285.66 x 191.16 um | 54,606.8 um2 die (goal 54,330 to 54,880) | S5 goals | met |
-| cells | about 50,000 (ceiling 100,000) | 69,016 synthesized, 84,918 placed | S5 | over the plan, see below |
-| register insertion spread at SS | 60 ps (a plan figure, not a sign-off bar) | 91.4 ps on the extraction (39.7 ps at the tree stage) | scripts/check_clock.py, backend-12 | open |
+| target | limit | base, 925.9 ps (S6) | fast, 888.9 ps (F2) |
+|---|---|---|---|
+| setup at SS, func, extracted | no negative slack | +8.5 ps (`u_guest/s3_valid` to the tail clock gates' enables) | +1.6 ps (`cmd_ready` to `u_retire/cmd_guest[0]`) |
+| setup at TT / FF | no negative slack | +117.9 / +172.2 ps | +109.8 / +155.1 ps |
+| setup in shift, SS | no negative slack | +4,304.7 ps | +4,303.1 ps |
+| hold at SS / FF, both modes | no negative slack | +21.1 / +5.5 ps | +19.6 / +5.4 ps |
+| slew and capacitance | Liberty limits (320 ps, 23.04 fF) | 0 over (worst 317.1 ps, 20.3 fF) | 0 over (worst 317.1 ps, 20.3 fF) |
+| port registers near the mean clock arrival | 5% of the period (46.3 / 44.4 ps) | 38.9 ps, 0 of 794 over | 39.0 ps, 0 of 794 over |
+| clock slew at the registers | 60 ps at typical | 29.9 ps | 29.9 ps |
+| static IR drop, VDD / VSS | 2% per rail, fed every 50 um on M9 | 1.84% / 1.79% | 1.90% / 1.85% |
+| power at the workload, TT | reported | 141.1 mW (115.2 mW in the macros, from the kit's Liberty) | 144.0 mW (118.9 mW in the macros) |
+| detailed routing, DRC, LVS | no violation, pass | 0, pass, pass | 0, pass, pass |
+| equivalence, netlist against RTL, structure, crossings | pass | pass | pass |
+| frozen against the base, touched cells | keep logic, ports, pins, pin order, outline, clock tree; 5% of 84,918 | not applicable | pass; 8 added, 272 resized, 3 moved: 283 (0.33%); every round proved equivalent (runs/fast-1.rst) |
+| gate-level bench on both netlists | pass | 24 of 24 | 24 of 24 |
+| peak / one-bank throughput | 2,000 / 1,000 commands a kcycle | 2,000 / 1,000 | 2,000 / 1,000 |
+| buffer read to pins | 8 cycles | 6 validated, 8 trapped (`make bench-latency`) | the same RTL |
+| mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 (see below) |
+| coverage | 90% of lines and branches | 99.2% / 98.2% | 99.2% / 98.4% |
+| scan chain flush (scripts/scan_flush.py) | every chain shifts | pass, 16 chains | pass, 16 chains |
+| SLVT share (scripts/check_cells.py) | 25% in the base, 35% | 12.94% | 13.25% |
+| utilization (scripts/check_cells.py) | 70% at most | 53.0% | 53.0% |
+| outline | 285.66 x 191.16 um (goal 54,330 to 54,880 um2) | 54,606.8 um2 | 54,606.8 um2 |
+| cells | about 50,000 (ceiling 100,000) | 69,016 synthesized, 84,918 placed | 84,926 |
+| register insertion spread at SS (scripts/check_clock.py) | 60 ps, a plan figure, not a sign-off bar | 91.4 ps | 91.7 ps |
 
-The guest count was set to 48, the lowest the specification allows, because the first synthesis gave 72,903 cells at 64 guests and 60,979 at 48 (`make rtl-cells`). The guest state costs about 560 cells a guest, mostly in its 48-way read selects.
+The guest count was set to 48, the lowest the specification allows, because the first synthesis gave 72,903 cells at 64 guests and 60,979 at 48 (`make rtl-cells`). The guest state costs about 560 cells a guest, mostly in its 48-way read selects. Flat timing across a hierarchy does not apply, because the block is flat.
 
-Flat timing across a hierarchy does not apply, because the block is flat.
+## Release
+
+Release 1.0 has not been made. It is to be made from a clean checkout with an empty build folder by `make signoff SIGNOFF_ARGS="--record --release"`, which rebuilds both revisions to GDS, the ECO rounds included, and runs the project's own checks and the sign-off command on each (about four and a half hours). The figures above come from builds in which make reran only the stages whose inputs had changed since the rebuild from synthesis at commit 3074bae; the flow's stages repeat exactly at a fixed thread count, but the clean rebuild has not yet been run to show it.
 
 ## What is closed and what is open
 
-Closed: the specification and interface (doc/), the design review table, both Murphi models (`make model`), the full RTL with all 22 macros, the fixed outline, the testbench with twelve runs and the buffer-to-pin latency measurement, the mutant and coverage bars, the four-state run, lint, and every sign-off group of the base revision except electrical: setup and hold in both modes at every corner, clocks and port skew, static IR drop, routing, DRC and LVS (S5).
+Closed: the specification and interface (doc/), the design review table, both Murphi models (`make model`), the full RTL with all 22 macros, the fixed outline, the testbench with its runs and the buffer-to-pin latency measurement, the mutant and coverage bars, the four-state run, lint, the base revision's sign-off (S6, every group), the faster revision's ECO rounds and sign-off (run fast-1, each round proved equivalent and within its frozen keeps; F2, every group), the reset cases in scan mode (`reset_both`), and the hand-off views of both revisions (`make handoff`, doc/integration.rst).
 
 Open:
-- Slew at SS on nine constant AXI outputs (signoff/pending). Each BUFx2 driver and its tie cell stand by the east edge at about (280, 142) um, while the pins sit at x = 135 to 142 um on the south edge, about 280 um of wire away; the placer had no timing to pull them toward their pins, and the flow's slew repair did not flag them. The drivers of constant outputs must be placed at their pins, and those nets routed again. The base is not signed off until a whole run passes.
-- The register insertion spread at SS is 91.4 ps on the routed wires against the plan's 60 ps. The tree stage balances it to 39.7 ps, and the routes in the crowded guest rows move late branches by up to 50 ps. A second balance on the global-route estimate was tried and not taken (runs/cts-3.rst).
-- At 888.9 ps the routed base misses by 27.7 ps at SS over 39 endpoints (the tail clock gates' enables from `u_guest/s3_valid`). The faster revision's ECO rounds, its sign-off configuration, the hand-off views (`make handoff`) and the release have not been started.
-- One mutant survives: a guest clock gate's test enable inverted. The registers behind that gate only load values that they already hold when the gate opens, so no RTL run tells the mutant apart; this rests on reading the code, not on a proof.
-- The `scan_mode` branch of the reset synchronizer is not covered, and no run checks that the reset pins replace the synchronized resets in scan mode.
+- One control mutant survives in F2 and not in S6: guest 31's `op_resume` term of its fetch gate enable stuck at 0 (mutant 103). S6's draw caught it with the backpressure run at 925.9 ps; at 888.9 ps that run's timing against the fixed 100 MHz ring clock no longer reaches the case. No directed test of RESUME alone opening the fetch gate exists yet.
+- Eleven of forty random-start seeds of `reset_both` and `reset_steps` stop on assertions in rtl/cfe_guest.sv at the second core edge. In those seeds the reset synchronizer's random start gives a one-cycle pulse of the synchronized reset, and the assertions arm on it while registers one and two stages behind still hold random values. The design's ports do nothing wrong in that cycle, and with the assertions counted but not stopping, all 22 runs pass. The assertions are part of the frozen RTL and were not changed.
+- Setup at 888.9 ps passes by 1.6 ps at SS. The SDC counts port budgets from the register nearest the mean clock arrival, picked while the SDC is read; sign-off and the flow pick different registers, and in F1 sign-off read every input path 17.2 ps worse than the flow. Round 4 gave every path 30 ps in the flow's view to cover it (runs/fast-1.rst).
+- Release 1.0 (see above).
+- The register insertion spread at SS is 91.4 ps on the routed wires against the plan's 60 ps (a plan figure, not a sign-off bar). The tree stage balances it to 39.7 ps, and the routes in the crowded guest rows move late branches by up to 50 ps (runs/cts-2.rst, runs/cts-3.rst).
+- Mutant 13 survives in both runs: guest 12's clock gate test enable inverted. The registers behind that gate only load values that they already hold when the gate opens, so no run at the ports tells it apart. The `make sim` build now checks in `reset_both` that every clock gate passes each edge while `scan_en` is high, and that check fails on this mutant, but sign-off's bench cannot look inside the design. On the netlist, scripts/scan_flush.py would see the missing shift clocks.
 - Sign-off takes the macros' power from the kit's Liberty (115 mW in all) rather than the specification's assumption (24.8 mW), so the IR figure is on the safe side.
-- Hold repair adds about 600 buffers before routing, most of them delay cells on SRAM data inputs. Hold buffers keep 20 ps of setup.
-- The ECO's detailed route visits the whole block in every pass, so 40 nets took 33 minutes, and a trial on backend-11 needed one retry on a pin without an access point (runs/eco-1.rst).
-
+- The worst slew in the base is 317.1 ps at SS on a flop's data input in the guest rows, 2.9 ps under the limit.
+- Each ECO route visits the whole block in every pass: 123 nets took 37 minutes in the base's second round and 102 nets 42 minutes in the faster revision's second round. The estimate on rerouted nets read 11.4 ps optimistic in that round (runs/fast-1.rst).
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls after checking its tools. It runs sign-off's function checks (lock, design, bench, mutants, coverage), the flow through placement with its checks and `signoff run --early`, the reference model's tests, the four-state run, the buffer-to-pin latency check and lint, and ends with a pass and fail tally. On a clean clone with an empty HOME it took 17 minutes at 8187cd7 (6 passed, 0 failed) while a detailed route shared the machine, 13 minutes at 6c49684 (6 passed, 0 failed) while a sign-off run shared it, and 13 minutes at d63f2ff (6 passed, 0 failed).
+The test command is `make ci`, which `.ci/run` calls after checking its tools. It runs sign-off's function checks (lock, design, bench, mutants, coverage), the flow through placement with its checks and `signoff run --early`, the reference model's tests, the ECO budget script's self-test, the four-state run, the buffer-to-pin latency check and lint, and ends with a pass and fail tally. On a clean clone with an empty HOME it took 13 minutes at d63f2ff (6 passed, 0 failed), and 17 minutes at d50cbd7 (7 passed, 0 failed) while a sign-off run shared the machine.
 
 | target | what it does |
 |---|---|
@@ -70,7 +72,9 @@ The test command is `make ci`, which `.ci/run` calls after checking its tools. I
 | `make flow-place`, `make flow-report` | synthesis, floorplan, power grid, scan, placement, timing at both periods |
 | `make final` | clock tree, repair, routing, the timing ECO on the routed database (threshold swaps, then buffers with only their nets routed again), GDS |
 | `make final-888` | the routed base timed at the fast revision's 888.9 ps, with its failing endpoints counted |
-| `make signoff` | the IR feed points from the final database, then the latency check, the back end's own checks (SLVT share, utilization, port-register skew, scan flush) and the whole sign-off command, each run even when one before it fails; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make fast` | the faster revision: four ECO rounds on the base's final database (threshold swaps; sizes and buffers with only their nets routed again; the one flop swap in eco/; threshold swaps for 30 ps of margin), then its final views |
+| `make signoff` | both revisions: `make signoff-base` (the IR feed points, the latency check, the back end's own checks and the whole sign-off command) and `make signoff-fast` (the same checks on the fast views with the 35% SLVT cap, its own sign-off configuration and the 5% ECO budget), each part run even when one before it fails; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make handoff` | the hand-off views of both revisions into build/handoff/ (doc/integration.rst) |
 | `make pictures` | the layout pictures from the placed and routed databases |
 
 Tools the project needs: `signoff` (the sign-off command of this machine, which is the project's sign-off: only SIGNOFF PASS is signed off), OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, Python 3, and Rumur for `make model` (installed from Debian by the make target).
