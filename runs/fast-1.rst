@@ -165,3 +165,45 @@ with the new scripts. ``make`` then ran the base's 11_eco again, whose
 database came out byte-identical, so its route and final stage did not
 run again; it ran rounds 1 and 2 again, and round 2's database came out
 byte-identical too, so round 2's route did not run again.
+
+Sign-off F2
+-----------
+
+``make signoff-fast SIGNOFF_ARGS=--record`` at commit d50cbd7 on round 4's
+final views, built from the scripts of commit 90953da (signoff 1.6d, 8
+jobs, 46 minutes while a CI run shared the machine)::
+
+  SIGNOFF PASS linen_cfe_fast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  check_eco_budget: 8 added, 0 removed, 272 resized, 3 moved: 283 touched of 84918 base cells (0.333%, budget 4245 at 5%)
+  check_eco_budget: PASS
+  make signoff-fast: every part exited 0
+
+=============================  ==========================================  ==========================================
+item                           F1 (round 3)                                F2 (round 4)
+=============================  ==========================================  ==========================================
+setup, func, SS / TT / FF      -5.6 / +104.9 / +155.1 ps                   +1.6 / +109.8 / +155.1 ps
+hold, SS / FF                  +19.6 / +5.4 ps                             +19.6 / +5.4 ps
+port skew, core_clk, SS        39.0 ps (at most 44.4)                      39.0 ps
+gatesim, power, IR             workload stopped by the watchdog            24 of 24; 144.0 mW; 1.90% VDD, 1.85% VSS
+mutants                        29 of 30, 19 of 20 control                  29 of 30, 19 of 20 control
+coverage                       99.2% / 98.2%                               99.2% / 98.4%
+touched cells                  91 (0.107%)                                 283 (0.333%)
+SLVT share                     13.02%                                      13.25%
+=============================  ==========================================  ==========================================
+
+The project's own checks in the same target (``make fast-checks``):
+check_cells PASS (SLVT 13.25% against 35%, utilization 53.0%),
+check_clock PASS (port registers within 39.0 ps of the mean against
+44.4 ps), scan_flush PASS on 16 chains.
+
+Two things stand out:
+
+- Setup at SS passes by 1.6 ps, on cmd_ready to ``u_retire/cmd_guest[0]``,
+  which the flow reads at +18.8 ps: the 17.2 ps of the port reference
+  above. The path is SLVT from end to end, so more margin would need a
+  sizing round with its route.
+- Control mutant 103 (guest 31's ``op_resume`` term in its fetch gate
+  enable stuck at 0) survived in F1 and F2. S6 caught the same mutant
+  with the backpressure run at 925.9 ps. At 888.9 ps that run's timing
+  against the fixed 100 MHz ring clock no longer reaches the case in which
+  RESUME alone must open the gate. A directed test is still missing.

@@ -24,3 +24,4 @@ backend-10,ad6b60c,final (routed with 1 router violation; GDS; gated clock nets 
 backend-11,e30f2c3,final after the timing ECO and a full second route (grid rebuilt; database saved without the router patches),-98.9,-3291.0,-4.1,0,1 (router),13171 (standard cells; macros 13786)
 backend-12,3074bae,final (status select in two stages; fixed outline and macro gap; grid in flow/pdn.tcl; fitted wire values; balanced tree; routed with 0 violations; ECO of 3 swaps and 7 slew buffers with 40 nets routed again),8.2,0.0,5.5,0,0 (router),13352 (standard cells; macros 13786)
 backend-12 ECO 2,0b49de1,final after a second ECO round on the same route (constant outputs' buffer and tie cell at their pins; 123 nets routed again); signed off by S6,8.5,0.0,5.5,0,0 (router),13352 (standard cells; macros 13786)
+fast-1,90953da,final of linen_cfe_fast after four ECO rounds on backend-12's final database (283 cells touched; 102 nets routed again in round 2); signed off by F2,14.3,0.0,5.4,0,0 (router),13352 (standard cells; macros 13786)
