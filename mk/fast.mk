@@ -18,7 +18,7 @@ fast: $(FAST_DIR)/final.gds
 $(FAST_DIR)/stamps/fast_1_swap: $(FAST_BASE_ODB) $(FAST_BASE_SPEF) FORCE
 	@mkdir -p $(FAST_DIR)/stamps
 	@$(BACKEND_STAMP) $@ $(FAST_BASE_ODB) $(FAST_BASE_SPEF) \
-	  $(foreach f,eco/fast_swap.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS)
+	  $(foreach f,eco/fast_swap.tcl eco/swap_choice.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS)
 
 $(FAST_DIR)/fast_1_swap.tcl: $(FAST_DIR)/stamps/fast_1_swap
 	mkdir -p $(FAST_DIR)/logs $(FAST_DIR)/reports
@@ -94,18 +94,22 @@ $(FAST_DIR)/fast_3.odb: $(FAST_DIR)/stamps/fast_3
 	@test -f $@ || { echo "fast: fast_3 wrote no database"; exit 1; }
 
 # ROUND 4: threshold swaps for 30 ps of margin
-# Sign-off F1 timed the input ports from another reference register than
-# the flow and read cmd_ready's paths 17 ps worse. Every path gets 30 ps
-# here, with the same swap choice as round 1 on round 3's wires.
+# The SDC counts each port's budget from the register nearest the mean
+# clock arrival, picked while the SDC is read, before any extraction.
+# Sign-off reads it with other corners loaded and no wire values, and in F1
+# its pick stood 17.2 ps later at SS than the flow's, so cmd_ready's paths
+# read -5.6 ps there against +11.5 ps in the flow. The pick turns on
+# fractions of a picosecond, so every path gets 30 ps here rather than a
+# copy of one session's pick. Round 1's swap choice on round 3's wires.
 $(FAST_DIR)/stamps/fast_4_swap: $(FAST_DIR)/fast_3.odb $(FAST_DIR)/12_eco_route.spef FORCE
 	@$(BACKEND_STAMP) $@ $(FAST_DIR)/fast_3.odb $(FAST_DIR)/12_eco_route.spef \
-	  $(foreach f,eco/fast_margin.tcl eco/swap_choice.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS)
+	  $(foreach f,eco/fast_swap.tcl eco/swap_choice.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS) margin=30
 
 $(FAST_DIR)/fast_4_swap.tcl: $(FAST_DIR)/stamps/fast_4_swap
 	rm -f $@
 	set -o pipefail; cd $(FAST_DIR) && $(FAST_ENV) BACKEND_INPUT=$(FAST_DIR)/fast_3.odb \
-	  ECO_SPEF=$(FAST_DIR)/12_eco_route.spef ECO_ROUND=fast_4 \
-	  $(BACKEND_OPENROAD) -no_init -threads $(BACKEND_THREADS) -exit $(BACKEND_ROOT)/eco/fast_margin.tcl 2>&1 \
+	  ECO_SPEF=$(FAST_DIR)/12_eco_route.spef ECO_ROUND=fast_4 ECO_SETUP_MARGIN=30 \
+	  $(BACKEND_OPENROAD) -no_init -threads $(BACKEND_THREADS) -exit $(BACKEND_ROOT)/eco/fast_swap.tcl 2>&1 \
 	  | tee $(FAST_DIR)/logs/fast_4_swap.log > /dev/null \
 	  || { tail -30 $(FAST_DIR)/logs/fast_4_swap.log; exit 1; }
 	@test -f $@ || { echo "fast: fast_4_swap wrote no list"; exit 1; }

@@ -114,13 +114,18 @@ Two causes:
 Round 4: 30 ps of margin
 ------------------------
 
-eco/fast_margin.tcl runs the same swap choice as round 1 (eco/swap_choice.tcl)
-on round 3's database with 30 ps of margin on every path, and
-eco/fast_apply.tcl applies it::
+eco/fast_swap.tcl, round 1's choice (its loop now in eco/swap_choice.tcl),
+runs on round 3's database with 30 ps of margin on every path
+(ECO_SETUP_MARGIN=30), and eco/fast_apply.tcl applies it. It first ran as a
+script of its own, eco/fast_margin.tcl (commit 90953da)::
 
   swap choice: pass 1, 1 changes of footprint undone
   swap choice: pass 2, 0 changes of footprint undone
   fast_margin: 196 cells swapped to another threshold
+
+Folded into eco/fast_swap.tcl, ``make fast`` chose the same 196 swaps and
+wrote a byte-identical round 4 database, so F2's views stand; round 1's
+list also came out byte-identical with the shared loop.
 
 The flow then read +14.3 ps at SS (the tail clock gates' paths, SLVT from
 end to end) and +18.8 ps on the worst input path (cmd_ready to
