@@ -2781,7 +2781,7 @@ module linen_cfe_tb;
     fabric_latency_max = 30;
     auto_handle = 1'b0;
     start(100.0);
-    grant_pools(guest_range(0, 8));
+    grant_pools(guest_range(0, 8) | (64'd1 << 31));
 
     // commands of the old ring still in the output queue
     setup_guest(1, 5);
@@ -2897,10 +2897,64 @@ module linen_cfe_tb;
     if (g_next[5] != 15'd4)
       fail($sformatf("guest 5 ended at index %0d after B2, expected 4", g_next[5]));
 
+    resume_refetch(31);
+
     tail_race(6);
     control_race(7);
     check_node_status(1'b1);
     finish_pass();
+  endtask
+
+  // Resume alone must restart fetch at the head. The guest traps on its
+  // first command only after every pair of the batch has been read, so its
+  // fetch pointer stands past the head when the resume arrives. The
+  // specification gives no bound from resume to fetch. The pick stages put
+  // the read at the AR port a few cycles after the guest is written, and
+  // that write comes before the response leaves the core, so the bench
+  // allows RESUME_FETCH_CYCLES from the OK response.
+  localparam int RESUME_FETCH_CYCLES = 16;
+
+  task automatic resume_refetch(input int g);
+    longint      answered;
+    longint      delay [2];
+    fabric_latency_min = 30;
+    fabric_latency_max = 30;
+    cmd_ready_mode = 0;
+    trap_ready_mode = 0;
+    setup_guest(g, 4);
+
+    // skip the trapping command (round 0) or fetch it again (round 1)
+    for (int round = 0; round < 2; round++) begin
+      ar_log.delete();
+      ar_watch_guest = g;
+      post(g, 6, 1);
+      wait_stopped(g, 400);
+      if (ar_log.size() != 3)
+        fail($sformatf("guest %0d trapped after %0d of its 3 reads, expected all 3 first", g, ar_log.size()));
+      handle_now(g, 2, 1'b0);
+      if (round == 0)
+        head_write(g, g_next[g] + 15'd1, STATUS_OK);
+
+      ar_log.delete();
+      control_expect(g, 3, STATUS_OK);
+      answered = core_cycle;
+      while (ar_log.size() == 0 && core_cycle < answered + RESUME_FETCH_CYCLES)
+        @(posedge core_clk);
+      if (ar_log.size() == 0)
+        fail($sformatf("no read of guest %0d within %0d cycles of its resume (round %0d, head %0d, tail %0d)",
+                       g, RESUME_FETCH_CYCLES, round, g_next[g], g_tail[g]));
+      delay[round] = ar_log[0] - answered;
+      ar_watch_guest = -1;
+
+      if (round == 1) begin
+        wait_stopped(g, 400);
+        if (g_trap_cause[g] != CAUSE_OPCODE)
+          fail($sformatf("guest %0d trapped again with cause %0d, expected OPCODE", g, g_trap_cause[g]));
+        handle_now(g, 0, 1'b1);
+      end
+      drain(1000);
+    end
+    note($sformatf("resume refetch: guest %0d read at %0d and %0d cycles from the OK response", g, delay[0], delay[1]));
   endtask
 
   // An enable against the trap handshake that takes the guest's record.
