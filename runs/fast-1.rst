@@ -211,4 +211,9 @@ Two things stand out:
   enable stuck at 0) survived in F1 and F2. S6 caught the same mutant
   with the backpressure run at 925.9 ps. At 888.9 ps that run's timing
   against the fixed 100 MHz ring clock no longer reaches the case in which
-  RESUME alone must open the gate. A directed test is still missing.
+  RESUME alone must open the gate. After F2 the reenable run got a
+  directed check (guest 31 trapped, then resumed by a RESUME request
+  alone, twice, and required to read its ring again within 16 core cycles
+  of the response). ``signoff run signoff/linen_cfe_fast.toml --only
+  mutants`` with that bench (commit 023ac5a) then read 29 of 30 and 20 of
+  20, mutant 103 caught by test=reenable.

@@ -29,7 +29,7 @@ The base's figures come from sign-off run **S6**, `make signoff-base SIGNOFF_ARG
 | gate-level bench on both netlists | pass | 24 of 24 | 24 of 24 |
 | peak / one-bank throughput | 2,000 / 1,000 commands a kcycle | 2,000 / 1,000 | 2,000 / 1,000 |
 | buffer read to pins | 8 cycles | 6 validated, 8 trapped (`make bench-latency`) | the same RTL |
-| mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 (see below) |
+| mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 (20 of 20 with the later reenable check, see below) |
 | coverage | 90% of lines and branches | 99.2% / 98.2% | 99.2% / 98.4% |
 | scan chain flush (scripts/scan_flush.py) | every chain shifts | pass, 16 chains | pass, 16 chains |
 | SLVT share (scripts/check_cells.py) | 25% in the base, 35% | 12.94% | 13.25% |
@@ -49,7 +49,7 @@ Release 1.0 has not been made. It is to be made from a clean checkout with an em
 Closed: the specification and interface (doc/), the design review table, both Murphi models (`make model`), the full RTL with all 22 macros, the fixed outline, the testbench with its runs and the buffer-to-pin latency measurement, the mutant and coverage bars, the four-state run, lint, the base revision's sign-off (S6, every group), the faster revision's ECO rounds and sign-off (run fast-1, each round proved equivalent and within its frozen keeps; F2, every group), the reset cases in scan mode (`reset_both`), and the hand-off views of both revisions (`make handoff`, doc/integration.rst).
 
 Open:
-- One control mutant survives in F1 and F2 and not in S6: guest 31's `op_resume` term of its fetch gate enable stuck at 0 (mutant 103). S6's draw caught it with the backpressure run at 925.9 ps; at 888.9 ps that run's timing against the fixed 100 MHz ring clock no longer reaches the case. No directed test of RESUME alone opening the fetch gate exists yet.
+- Control mutant 103 (guest 31's `op_resume` term of its fetch gate enable stuck at 0) survived in F1 and F2 and was caught in S6, by the backpressure run at 925.9 ps only. After F2 the reenable run got a directed check that RESUME alone makes a trapped guest read its ring again, and sign-off's mutants group on linen_cfe_fast (`--only mutants`, at commit 023ac5a's bench) then caught it: 29 of 30 and 20 of 20. No whole sign-off has run with that bench yet.
 - Eleven of forty random-start seeds of `reset_both` and `reset_steps` stop on assertions in rtl/cfe_guest.sv at the second core edge. In those seeds the reset synchronizer's random start gives a one-cycle pulse of the synchronized reset, and the assertions arm on it while registers one and two stages behind still hold random values. The design's ports do nothing wrong in that cycle, and with the assertions counted but not stopping, all 22 runs pass. The assertions are part of the frozen RTL and were not changed.
 - Setup at 888.9 ps passes by 1.6 ps at SS. The SDC counts port budgets from the register nearest the mean clock arrival, picked while the SDC is read; sign-off and the flow pick different registers, and in F1 sign-off read every input path 17.2 ps worse than the flow. Round 4 gave every path 30 ps in the flow's view to cover it (runs/fast-1.rst).
 - Release 1.0 (see above).
