@@ -10,7 +10,7 @@ The picture is the base's final database (run backend-12 after its second ECO ro
 
 ## Targets and results
 
-The base's figures come from sign-off run **S6**, `make signoff-base SIGNOFF_ARGS=--record` at commit d073efd on run backend-12 after its second ECO round (flow of commit 0b49de1): **SIGNOFF PASS**, 28 groups passed. The faster revision's come from sign-off run **F2**, `make signoff-fast SIGNOFF_ARGS=--record` at commit d50cbd7 on run fast-1 after its fourth ECO round (scripts of commit 90953da): **SIGNOFF PASS**, 29 groups passed. The sign-off runs F1 and F2 are named apart from the review's case names. runs/signoff.csv holds the figures of both runs, runs/backend-12.rst and runs/fast-1.rst their report lines. SRAM timing rests on typical-only Liberty with a 10% derate, so every timing figure that touches an SRAM is an estimate.
+The base's figures come from sign-off run **S6**, `make signoff-base SIGNOFF_ARGS=--record` at commit d073efd on run backend-12 after its second ECO round (flow of commit 0b49de1): **SIGNOFF PASS**, 28 groups passed. The faster revision's come from sign-off run **F2**, `make signoff-fast SIGNOFF_ARGS=--record` at commit d50cbd7 on run fast-1 after its fourth ECO round (scripts of commit 90953da): **SIGNOFF PASS**, 29 groups passed. Sign-off run names (S1 to S6, F1, F2) are not the case names of the design review. runs/signoff.csv holds the figures of both runs, runs/backend-12.rst and runs/fast-1.rst their report lines. SRAM timing rests on typical-only Liberty with a 10% derate, so every timing figure that touches an SRAM is an estimate.
 
 | target | limit | base, 925.9 ps (S6) | fast, 888.9 ps (F2) |
 |---|---|---|---|
