@@ -1,6 +1,6 @@
 # Linen-CFE build entry points. Each area keeps its targets in mk/.
 
-.PHONY: all signoff signoff-base signoff-fast signoff-early
+.PHONY: all signoff signoff-base signoff-fast signoff-early release
 
 all: flow-report
 
@@ -41,3 +41,14 @@ signoff-fast: fast-views
 	  build/backend/reports/final_cells.txt || failed="$$failed eco-budget"; \
 	if [ -n "$$failed" ]; then echo "make signoff-fast: FAIL$$failed"; exit 1; fi; \
 	echo "make signoff-fast: every part exited 0"
+
+# The release bars on both revisions, after `make signoff SIGNOFF_ARGS=--record`
+# has written runs/signoff.csv: the command compares a release run's figures
+# with that record and takes --record and --release only in runs of their
+# own. Each run has its own folder, so the recorded runs' reports stay.
+release: signoff-views fast-views
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --release --out build/release/linen_cfe || failed="$$failed linen_cfe"; \
+	signoff run $(FAST_SIGNOFF_CONFIG) -j 8 --release --out build/release/linen_cfe_fast || failed="$$failed linen_cfe_fast"; \
+	if [ -n "$$failed" ]; then echo "make release: FAIL$$failed"; exit 1; fi; \
+	echo "make release: both release runs exited 0; only SIGNOFF PASS above is signed off"

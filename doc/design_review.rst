@@ -36,9 +36,11 @@ The Status column gives the state of the covering runs:
   backend-10, S2 to S4 on run backend-11, S5 and S6 on run backend-12, and
   the faster revision's sign-off runs F1 and F2 on run fast-1
   (runs/backend-10.rst, runs/backend-11.rst, runs/backend-12.rst,
-  runs/fast-1.rst). Sign-off run S6 signs off the base revision, and
-  sign-off run F2 the faster one. These run names are not the case names
-  of the table below.
+  runs/fast-1.rst). Sign-off run S6 signed off the base revision, and
+  sign-off run F2 the faster one. Release 1.0 rebuilt both from a clean
+  checkout, byte for byte the same databases, and sign-off run R1 on that
+  rebuild passed both with the current bench (runs/release-1.rst). These
+  run names are not the case names of the table below.
 
 An assertion named in the table was checked by name in the RTL. Where one
 was planned and not built, the Status column says so.

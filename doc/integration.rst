@@ -25,11 +25,14 @@ Revisions and status
    * - ``linen_cfe`` (base)
      - 1.08 GHz (925.9 ps)
      - Signed off: sign-off run S6 on backend-12 after its second ECO
-       round says SIGNOFF PASS (runs/backend-12.rst).
+       round says SIGNOFF PASS (runs/backend-12.rst), and so does R1 on
+       the clean rebuild of release 1.0 (runs/release-1.rst).
    * - ``linen_cfe_fast``
      - 1.125 GHz (888.9 ps)
      - Four timing ECO rounds on the base's final database (run fast-1,
-       ``make fast``). Its sign-off run is F2 (runs/fast-1.rst).
+       ``make fast``). Signed off: sign-off runs F2 (runs/fast-1.rst) and
+       R1 on the clean rebuild of release 1.0 (runs/release-1.rst) say
+       SIGNOFF PASS.
 
 The fast revision keeps the base's RTL, function, macro placement, pins and
 clock tree, and only resizes, swaps thresholds, adds buffers and moves cells
@@ -124,7 +127,8 @@ Notes on the views:
 
 ``make handoff-base`` and ``make handoff-fast`` were run on the final views
 that S6 and F2 sign off, and built every view above, with every SDC read
-back clean.
+back clean (run handoff-1). ``make handoff`` on the clean checkout of
+release 1.0 built them again, each file the same size (run release-1).
 
 Outline and keep-out
 --------------------

@@ -25,3 +25,5 @@ backend-11,e30f2c3,final after the timing ECO and a full second route (grid rebu
 backend-12,3074bae,final (status select in two stages; fixed outline and macro gap; grid in flow/pdn.tcl; fitted wire values; balanced tree; routed with 0 violations; ECO of 3 swaps and 7 slew buffers with 40 nets routed again),8.2,0.0,5.5,0,0 (router),13352 (standard cells; macros 13786)
 backend-12 ECO 2,0b49de1,final after a second ECO round on the same route (constant outputs' buffer and tie cell at their pins; 123 nets routed again); signed off by S6,8.5,0.0,5.5,0,0 (router),13352 (standard cells; macros 13786)
 fast-1,90953da,final of linen_cfe_fast after four ECO rounds on backend-12's final database (283 cells touched; 102 nets routed again in round 2); signed off by F2,14.3,0.0,5.4,0,0 (router),13352 (standard cells; macros 13786)
+release-1 base,d646ccf,final of linen_cfe rebuilt from a clean checkout (every database byte for byte as backend-12 ECO 2); signed off by R1 (WNS and hold from sign-off at SS and FF),8.5,0.0,5.5,0,0 (router),13352 (standard cells; macros 13786)
+release-1 fast,d646ccf,final of linen_cfe_fast rebuilt from a clean checkout (every database byte for byte as fast-1); signed off by R1 (WNS and hold from sign-off at SS and FF),1.6,0.0,5.4,0,0 (router),13352 (standard cells; macros 13786)

@@ -2,17 +2,17 @@
 
 Linen-CFE is the guest command fetch and validation front end of a server IOMMU. Each of 48 guests owns a command ring in memory. A doorbell marks a guest pending, a round robin picks one guest a cycle, and the fetch engine reads its ring over a 256-bit AXI4 read master into eight two-port command buffers. Two decode lanes check each command's opcode and reserved fields and look its stream and domain up in twelve ownership bitmap banks. Legal commands leave in guest order on a two-wide output to the command processor, and an illegal one goes to a trap log and a trap port, and stops only its own guest. The hypervisor sets up rings and bitmaps over a daisy-chained register ring on its own 100 MHz clock.
 
-The block is built flat in ASAP7 as `linen_cfe`, with 22 SRAM macros, in two revisions. The base revision runs core_clk at 1.08 GHz (925.9 ps) and is signed off: sign-off run S6 on run backend-12 says SIGNOFF PASS. The faster revision, `linen_cfe_fast`, runs core_clk at 1.125 GHz (888.9 ps) and is made by three timing ECO rounds on the base's routed database (run fast-1), with the same RTL, pins, macros and clock tree. Its sign-off run F2 says SIGNOFF PASS at 888.9 ps, with 283 of the base's 84,918 cells touched (0.33%). The RTL was frozen at commit 4e716e7, and one change followed at f85d1da (the guest status select in two register stages). The outline is a fixed 285.66 x 191.16 um die, as the specification derives it under Floorplan.
+The block is built flat in ASAP7 as `linen_cfe`, with 22 SRAM macros, in two revisions. The base revision runs core_clk at 1.08 GHz (925.9 ps). The faster revision, `linen_cfe_fast`, runs core_clk at 1.125 GHz (888.9 ps) and is made by four timing ECO rounds on the base's routed database (run fast-1), with the same RTL, pins, macros and clock tree, and 283 of the base's 84,918 cells touched (0.33%). Both are signed off: release 1.0 rebuilt both from a clean checkout of commit d646ccf, and sign-off run R1 on that rebuild says SIGNOFF PASS for each revision (run release-1). The RTL was frozen at commit 4e716e7, and one change followed at f85d1da (the guest status select in two register stages). The outline is a fixed 285.66 x 191.16 um die, as the specification derives it under Floorplan.
 
 ![linen_cfe, run backend-12 after its second ECO round: guest state orange, retire blue, lookup red, command buffers green, fetch light blue, register ring olive, trap violet, dispatch yellow; macros white, keep-out dark red](doc/layout_routed.png)
 
-The picture is the base's final database (run backend-12 after its second ECO round, the database that S6 signs off), drawn by `make pictures`. The faster revision differs from it in 283 cells and 158 rerouted nets, which the picture does not resolve.
+The picture is the base's final database (run backend-12 after its second ECO round, the database that S6 and R1 sign off; the clean rebuild of release-1 wrote it again byte for byte), drawn by `make pictures`. The faster revision differs from it in 283 cells and 158 rerouted nets, which the picture does not resolve.
 
 ## Targets and results
 
-The base's figures come from sign-off run **S6**, `make signoff-base SIGNOFF_ARGS=--record` at commit d073efd on run backend-12 after its second ECO round (flow of commit 0b49de1): **SIGNOFF PASS**, 28 groups passed. The faster revision's come from sign-off run **F2**, `make signoff-fast SIGNOFF_ARGS=--record` at commit d50cbd7 on run fast-1 after its fourth ECO round (scripts of commit 90953da): **SIGNOFF PASS**, 29 groups passed. Sign-off run names (S1 to S6, F1, F2) are not the case names of the design review. runs/signoff.csv holds the figures of both runs, runs/backend-12.rst and runs/fast-1.rst their report lines. SRAM timing rests on typical-only Liberty with a 10% derate, so every timing figure that touches an SRAM is an estimate.
+The figures of both revisions come from sign-off run **R1**, `make -j2 signoff-base signoff-fast SIGNOFF_ARGS=--record` at commit d646ccf, on a clean checkout whose build folder began empty (run release-1): **SIGNOFF PASS** for `linen_cfe` (27 groups passed) and for `linen_cfe_fast` (28 groups passed). The rebuild wrote every database and view byte for byte as the incremental builds had (GDS and SPEF but for their dates), so R1 judged the same layouts as the earlier sign-off runs S6 (base, at commit d073efd) and F2 (fast, at commit d50cbd7), and its layout and timing figures equal theirs; the bench changes made after S6 and F2 moved only the base's branch coverage (98.2% to 98.4%) and the faster revision's control mutants (19 to 20 of 20). Sign-off run names (S1 to S6, F1, F2, R1, R2) are not the case names of the design review. runs/signoff.csv holds R1's figures, runs/release-1.rst its report lines, and runs/backend-12.rst and runs/fast-1.rst the builds and rounds. SRAM timing rests on typical-only Liberty with a 10% derate, so every timing figure that touches an SRAM is an estimate.
 
-| target | limit | base, 925.9 ps (S6) | fast, 888.9 ps (F2) |
+| target | limit | base, 925.9 ps (R1) | fast, 888.9 ps (R1) |
 |---|---|---|---|
 | setup at SS, func, extracted | no negative slack | +8.5 ps (`u_guest/s3_valid` to the tail clock gates' enables) | +1.6 ps (`cmd_ready` to `u_retire/cmd_guest[0]`) |
 | setup at TT / FF | no negative slack | +117.9 / +172.2 ps | +109.8 / +155.1 ps |
@@ -28,9 +28,9 @@ The base's figures come from sign-off run **S6**, `make signoff-base SIGNOFF_ARG
 | frozen against the base, touched cells | keep logic, ports, pins, pin order, outline, clock tree; 5% of 84,918 | not applicable | pass; 8 added, 272 resized, 3 moved: 283 (0.33%); every round proved equivalent (runs/fast-1.rst) |
 | gate-level bench on both netlists | pass | 24 of 24 | 24 of 24 |
 | peak / one-bank throughput | 2,000 / 1,000 commands a kcycle | 2,000 / 1,000 | 2,000 / 1,000 |
-| buffer read to pins | 8 cycles | 6 validated, 8 trapped (`make bench-latency`) | the same RTL |
-| mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 (20 of 20 with the later reenable check, see below) |
-| coverage | 90% of lines and branches | 99.2% / 98.2% | 99.2% / 98.4% |
+| buffer read to pins | 8 cycles | 6 validated, 8 trapped (`make bench-latency`, in R1's `make signoff-base`) | the same RTL |
+| mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| coverage | 90% of lines and branches | 99.2% / 98.4% | 99.2% / 98.4% |
 | scan chain flush (scripts/scan_flush.py) | every chain shifts | pass, 16 chains | pass, 16 chains |
 | SLVT share (scripts/check_cells.py) | 25% in the base, 35% | 12.94% | 13.25% |
 | utilization (scripts/check_cells.py) | 70% at most | 53.0% | 53.0% |
@@ -42,17 +42,21 @@ The guest count was set to 48, the lowest the specification allows, because the 
 
 ## Release
 
-Release 1.0 has not been made. It is to be made from a clean checkout with an empty build folder by `make signoff SIGNOFF_ARGS="--record --release"`, which rebuilds both revisions to GDS, the ECO rounds included, and runs the project's own checks and the sign-off command on each (about four and a half hours). The figures above come from builds in which make reran only the stages whose inputs had changed since the rebuild from synthesis at commit 3074bae; the flow's stages repeat exactly at a fixed thread count, but the clean rebuild has not yet been run to show it.
+**Version 1.0** is commit **d646ccf**: every figure in the table above comes from it (run release-1, runs/release-1.rst).
+
+- A clean checkout of d646ccf with an empty build folder ran `make signoff SIGNOFF_ARGS="--record --release"`. make rebuilt both revisions from synthesis to their final views in 195 minutes at 8 threads, the base's two ECO rounds and the faster revision's four rounds included. Every database, netlist and DEF came out byte for byte as in the incremental builds that S6 and F2 had judged; the GDS and SPEF files differ only in their date stamps.
+- The sign-off part stopped on `SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own`, in both revisions: the command takes `--record` and `--release` only in separate runs. The project's own checks had passed in both parts.
+- R1: `make -j2 signoff-base signoff-fast SIGNOFF_ARGS=--record` in the same checkout: SIGNOFF PASS for both revisions, every own check passed, ECO budget 283 of 4,245 cells. It wrote runs/signoff.csv with the same content as the committed file.
+- R2: `signoff run --release` on both configurations, each into its own folder (the command lines of the new `make release` target, run by hand side by side, 21:14 to 21:58): **SIGNOFF PASS** for `linen_cfe` (28 groups passed, the record check among them) and for `linen_cfe_fast` (29 groups passed). The lock check was not applicable in either, since the clean checkout had no lock folder beside it to compare with; the committed limits files were used as they are.
+- `make handoff` built every hand-off view of both revisions from the same checkout (16 minutes at 2 threads, every written SDC read back in a plain OpenSTA session; each file the same size as in run handoff-1).
 
 ## What is closed and what is open
 
-Closed: the specification and interface (doc/), the design review table, both Murphi models (`make model`), the full RTL with all 22 macros, the fixed outline, the testbench with its runs and the buffer-to-pin latency measurement, the mutant and coverage bars, the four-state run, lint, the base revision's sign-off (S6, every group), the faster revision's ECO rounds and sign-off (run fast-1, each round proved equivalent and within its frozen keeps; F2, every group), the reset cases in scan mode (`reset_both`), and the hand-off views of both revisions (`make handoff`, doc/integration.rst).
+Closed: the specification and interface (doc/), the design review table, both Murphi models (`make model`), the full RTL with all 22 macros, the fixed outline, the testbench with its runs and the buffer-to-pin latency measurement, the mutant and coverage bars, the four-state run, lint, both revisions' sign-off on a clean rebuild (R1, every group; earlier S6 and F2 on the incremental builds), the faster revision's ECO rounds (run fast-1, each round proved equivalent and within its frozen keeps), release 1.0 (R2), the reset cases in scan mode (`reset_both`), and the hand-off views of both revisions (`make handoff`, doc/integration.rst).
 
 Open:
-- Control mutant 103 (guest 31's `op_resume` term of its fetch gate enable stuck at 0) survived in F1 and F2 and was caught in S6, by the backpressure run at 925.9 ps only. After F2 the reenable run got a directed check that RESUME alone makes a trapped guest read its ring again, and sign-off's mutants group on linen_cfe_fast (`--only mutants`, at commit 023ac5a's bench) then caught it: 29 of 30 and 20 of 20. No whole sign-off has run with that bench yet.
 - Eleven of forty random-start seeds of `reset_both` and `reset_steps` stop on assertions in rtl/cfe_guest.sv at the second core edge. In those seeds the reset synchronizer's random start gives a one-cycle pulse of the synchronized reset, and the assertions arm on it while registers one and two stages behind still hold random values. The design's ports do nothing wrong in that cycle, and with the assertions counted but not stopping, all 22 runs pass. The assertions are part of the frozen RTL and were not changed.
-- Setup at 888.9 ps passes by 1.6 ps at SS. The SDC counts port budgets from the register nearest the mean clock arrival, picked while the SDC is read; sign-off and the flow pick different registers, and in F1 sign-off read every input path 17.2 ps worse than the flow. Round 4 gave every path 30 ps in the flow's view to cover it (runs/fast-1.rst).
-- Release 1.0 (see above).
+- Setup at 888.9 ps passes by 1.6 ps at SS, the thinnest margin of the release. The SDC counts port budgets from the register nearest the mean clock arrival, picked while the SDC is read; sign-off and the flow pick different registers, and in F1 sign-off read every input path 17.2 ps worse than the flow. Round 4 gave every path 30 ps in the flow's view to cover it (runs/fast-1.rst).
 - The register insertion spread at SS is 91.4 ps on the routed wires against the plan's 60 ps (a plan figure, not a sign-off bar). The tree stage balances it to 39.7 ps, and the routes in the crowded guest rows move late branches by up to 50 ps (runs/cts-2.rst, runs/cts-3.rst).
 - Mutant 13 survives in both runs: guest 12's clock gate test enable inverted. The registers behind that gate only load values that they already hold when the gate opens, so no run at the ports tells it apart. The `make sim` build now checks in `reset_both` that every clock gate passes each edge while `scan_en` is high, and that check fails on this mutant, but sign-off's bench cannot look inside the design. On the netlist, scripts/scan_flush.py would see the missing shift clocks.
 - Sign-off takes the macros' power from the kit's Liberty (115 mW in all) rather than the specification's assumption (24.8 mW), so the IR figure is on the safe side.
@@ -74,6 +78,7 @@ The test command is `make ci`, which `.ci/run` calls after checking its tools. I
 | `make final-888` | the routed base timed at the fast revision's 888.9 ps, with its failing endpoints counted |
 | `make fast` | the faster revision: four ECO rounds on the base's final database (threshold swaps; sizes and buffers with only their nets routed again; the one flop swap in eco/; threshold swaps for 30 ps of margin), then its final views |
 | `make signoff` | both revisions: `make signoff-base` (the IR feed points, the latency check, the back end's own checks and the whole sign-off command) and `make signoff-fast` (the same checks on the fast views with the 35% SLVT cap, its own sign-off configuration and the 5% ECO budget), each part run even when one before it fails; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make release` | the sign-off command with its release bars on both revisions, each into its own folder under build/release/; run after `make signoff SIGNOFF_ARGS=--record`, since a release run compares its figures with runs/signoff.csv and the command takes `--record` and `--release` only in separate runs |
 | `make handoff` | the hand-off views of both revisions into build/handoff/ (doc/integration.rst) |
 | `make pictures` | the layout pictures from the placed and routed databases |
 
