@@ -45,7 +45,7 @@ The guest count was set to 48, the lowest the specification allows, because the 
 **Version 1.0** is commit **d646ccf**: every figure in the table above comes from it (run release-1, runs/release-1.rst).
 
 - A clean checkout of d646ccf with an empty build folder ran `make signoff SIGNOFF_ARGS="--record --release"`. make rebuilt both revisions from synthesis to their final views in 195 minutes at 8 threads, the base's two ECO rounds and the faster revision's four rounds included. Every database, netlist and DEF came out byte for byte as in the incremental builds that S6 and F2 had judged; the GDS and SPEF files differ only in their date stamps.
-- The sign-off part stopped on `SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own`, in both revisions: the command takes `--record` and `--release` only in separate runs. The project's own checks had passed in both parts.
+- When make reached its sign-off part, a script stopped it and ran both revisions' parts side by side, as `make -j2 signoff-base signoff-fast` with the same arguments. The project's own checks passed in both parts, and the command stopped both on `SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own`: it takes `--record` and `--release` only in separate runs.
 - R1: `make -j2 signoff-base signoff-fast SIGNOFF_ARGS=--record` in the same checkout: SIGNOFF PASS for both revisions, every own check passed, ECO budget 283 of 4,245 cells. It wrote runs/signoff.csv with the same content as the committed file.
 - R2: `signoff run --release` on both configurations, each into its own folder (the command lines of the new `make release` target, run by hand side by side, 21:14 to 21:58): **SIGNOFF PASS** for `linen_cfe` (28 groups passed, the record check among them) and for `linen_cfe_fast` (29 groups passed). The lock check was not applicable in either, since the clean checkout had no lock folder beside it to compare with; the committed limits files were used as they are.
 - `make handoff` built every hand-off view of both revisions from the same checkout (16 minutes at 2 threads, every written SDC read back in a plain OpenSTA session; each file the same size as in run handoff-1).
@@ -58,9 +58,9 @@ Open:
 - Eleven of forty random-start seeds of `reset_both` and `reset_steps` stop on assertions in rtl/cfe_guest.sv at the second core edge. In those seeds the reset synchronizer's random start gives a one-cycle pulse of the synchronized reset, and the assertions arm on it while registers one and two stages behind still hold random values. The design's ports do nothing wrong in that cycle, and with the assertions counted but not stopping, all 22 runs pass. The assertions are part of the frozen RTL and were not changed.
 - Setup at 888.9 ps passes by 1.6 ps at SS, the thinnest margin of the release. The SDC counts port budgets from the register nearest the mean clock arrival, picked while the SDC is read; sign-off and the flow pick different registers, and in F1 sign-off read every input path 17.2 ps worse than the flow. Round 4 gave every path 30 ps in the flow's view to cover it (runs/fast-1.rst).
 - The register insertion spread at SS is 91.4 ps on the routed wires against the plan's 60 ps (a plan figure, not a sign-off bar). The tree stage balances it to 39.7 ps, and the routes in the crowded guest rows move late branches by up to 50 ps (runs/cts-2.rst, runs/cts-3.rst).
-- Mutant 13 survives in both runs: guest 12's clock gate test enable inverted. The registers behind that gate only load values that they already hold when the gate opens, so no run at the ports tells it apart. The `make sim` build now checks in `reset_both` that every clock gate passes each edge while `scan_en` is high, and that check fails on this mutant, but sign-off's bench cannot look inside the design. On the netlist, scripts/scan_flush.py would see the missing shift clocks.
+- Mutant 13 survives in both revisions' sign-off runs: guest 12's clock gate test enable inverted. The registers behind that gate only load values that they already hold when the gate opens, so no run at the ports tells it apart. The `make sim` build now checks in `reset_both` that every clock gate passes each edge while `scan_en` is high, and that check fails on this mutant, but sign-off's bench cannot look inside the design. On the netlist, scripts/scan_flush.py would see the missing shift clocks.
 - Sign-off takes the macros' power from the kit's Liberty (115 mW in all) rather than the specification's assumption (24.8 mW), so the IR figure is on the safe side.
-- The worst slew in the base is 317.1 ps at SS on a flop's data input in the guest rows, 2.9 ps under the limit.
+- The worst slew in both revisions is 317.1 ps at SS on a flop's data input in the guest rows, 2.9 ps under the limit.
 - Each ECO route visits the whole block in every pass: 123 nets took 37 minutes in the base's second round and 102 nets 42 minutes in the faster revision's second round. The estimate on rerouted nets read 11.4 ps optimistic in that round (runs/fast-1.rst).
 
 ## Using the repository
