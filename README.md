@@ -65,7 +65,7 @@ Open:
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls after checking its tools. It runs sign-off's function checks (lock, design, bench, mutants, coverage), the flow through placement with its checks and `signoff run --early`, the reference model's tests, the ECO budget script's self-test, the four-state run, the buffer-to-pin latency check and lint, and ends with a pass and fail tally. On a clean clone with an empty HOME it took 13 minutes at d63f2ff (6 passed, 0 failed), 17 minutes at d50cbd7 (7 passed, 0 failed) while a sign-off run shared the machine, and 13 minutes at 023ac5a (7 passed, 0 failed).
+The test command is `make ci`, which `.ci/run` calls after checking its tools. It runs sign-off's function checks (lock, design, bench, mutants, coverage), the flow through placement with its checks and `signoff run --early`, the reference model's tests, the ECO budget script's self-test, the four-state run, the buffer-to-pin latency check and lint, and ends with a pass and fail tally. On a clean clone with an empty HOME it took 13 minutes at d63f2ff (6 passed, 0 failed), 17 minutes at d50cbd7 (7 passed, 0 failed) while a sign-off run shared the machine, 13 minutes at 023ac5a (7 passed, 0 failed), and 15 minutes at 709353e, the release's records on top of d646ccf (7 passed, 0 failed).
 
 | target | what it does |
 |---|---|
