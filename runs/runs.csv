@@ -35,3 +35,6 @@ g64-2 C,259da53,global route of linen_cfe_g64 with the clock branches balanced o
 g64-2 D,a76a5cb,global route of linen_cfe_g64 routed again as a whole after the balance (spread 116.3 ps); figures before any repair; the repair then stopped on EST-0104,-196.4,-39066.2,-41.6,0,not run,not recorded
 g64-2 F,a76a5cb (stage in the first pass's order in a scratch copy),global route of linen_cfe_g64 after setup and hold repair on the routes' estimate; the incremental route then stopped on overflow,-54.0,-477.9,-32.8,on the incremental route,not run,not recorded
 g64-2 G,5ad2805,global route of linen_cfe_g64 with incremental routes that may keep overflow; figures after the second repair and its incremental route; stopped in the slew repair after it,-529.4,-149937.4,-48.8,left by the incremental routes,not run,not recorded
+g64-3 H,c9b230f (stage changed in a scratch copy),global route of linen_cfe_g64: hold repair without a bound; whole route after it; slew repair at 20% and a branch balance at the end (spread 32.1 ps on the estimate),-122.5,-4135.2,0.0,0,not run,not recorded
+g64-3 I,c9b230f (stage changed in a scratch copy),global route of linen_cfe_g64 with the branch balance before every repair; stopped in its hold repair after 25 minutes at -15.9 ps; figures after the setup repair,-67.1,-1311.4,-28.1,0,not run,not recorded
+g64-3 J,the commit of runs/g64-3.rst,global route of linen_cfe_g64: hold repair without a bound; whole route after it; branch balance on that route (spread 37.5 ps); second repair and one incremental route (spread 58.5 ps),-163.4,-24559.7,-3.2,0,not run,not recorded

@@ -61,10 +61,9 @@ Closed: the specification and interface (doc/), the design review table, both Mu
 
 Open:
 - `linen_cfe_g64` is not signed off. Its first pass (run g64-1, sign-off run G1) misses setup at SS by 92.2 ps on 485 endpoints, hold at FF by 21.2 ps on one scan input, the slew limit on 185 pins in the guest state, and the port register bound on `u_guest/s3_select[22]` (79.3 ps against 46.3 ps). Its rtl group failed in G1 and passes with `[[retimed]]` in a run of that group alone. Run g64-2 traced each miss on the first pass's databases and stopped at global route, since none of its six attempts met the bar for a detailed route (no overflow, setup at SS within about 10 ps on the routes' estimate). So there is no second sign-off run, no derivative database with ECO stages, and no release 1.1.
-- The derivative's clock: top-tree nets detour in the guest band, whose horizontal layers are nearly full, up to 5.2 times their half-perimeter. Two global routes of one database gave spreads of 129.8 and 158.8 ps, and a balance on the routes (129.8 to 41.3 ps) was undone by the next whole route (116.3 ps) and stopped the repair after it (EST-0104). More room on M4 and M6, dropping the double-spacing rule, routability-driven placement and a lower placement density did not help. The next pass has to relieve the guest band's congestion itself.
+- The derivative's clock: top-tree nets detour in the guest band, whose horizontal layers are nearly full, up to 5.2 times their half-perimeter, and every whole route gives other detours (spreads of 126.4 to 158.8 ps on the estimate). The global route stage now balances the branches on its last whole route (126.4 to 37.5 ps in run g64-3's attempt J) and routes only incrementally after that, which moved one branch end by 21 ps (58.5 ps). A placement estimate ahead of the repair after the balance clears the marked nets that stopped it with EST-0104 in run g64-2.
 - The derivative's command output path: none of the 270 `cmd_` registers sits near its pin, and `cmd_ready` crosses about 560 um of wire to reach them. Held beside their pins, the registers pulled the queue's wide read selects across the guest band, and the design did not route (27 rip-up rounds in 80 minutes). What is left is a structural change, either a registered ready in front of the output registers in the derivative's top (which needs a design review and the 64-guest bench) or the plan's whole output stage at the east edge.
-- The derivative's hold repair at global route is bounded at 700 passes, which it counts as endpoint visits, so it ends inside its first sweep. Unbounded it put in 1,101 buffers, bounded 1,071, and either way the incremental route that follows stopped on overflow. The ECO stage on the extraction is to repair what is left.
-- At this commit `make g64-final` rebuilds the derivative from its clock tree stage with the flow of run g64-2's attempt F, and stops in the global route stage, whose first incremental route ends on overflow (GRT-0116). The stage lets no database with overflow through, since with overflow allowed (attempt G) the routes' detours took setup at SS from -54.0 to -529.4 ps. Its detailed route (now at 6 threads), ECO stages and final stage have not run with this flow, so the detailed route's peak memory at 6 threads is not measured. `make signoff` now builds the 48-guest revisions and the derivative side by side under a lock that keeps every detailed route alone on the machine. Its wall time and peak memory on a clean clone are not measured.
+- At this commit the derivative's global route stage is run g64-3's attempt J: the hold repair runs without a bound, the netlist is routed again as a whole after it, the clock branches are balanced on that route, and a second repair and one incremental route follow (runs/g64-3.rst). It ends at -163.4 ps at SS on the routes' estimate, on the command port path, with hold at FF at -3.2 ps, a register spread of 58.5 ps and no overflow. Its detailed route, ECO stages and final stage were running when this commit was made. `make signoff` builds the 48-guest revisions and the derivative side by side under a lock that keeps every detailed route alone on the machine. Its wall time and peak memory on a clean clone are not measured.
 - In the derivative's rtl run, `doorbell_dropped` rests on the `[[retimed]]` entry and never changed in the command's 20,000 random cycles, and 94 compare points (the command buffer read addresses among them) rest on those cycles rather than a proof. Removing the two constant registers from the RTL at 64 guests changed the 48-guest netlist in both forms tried (a generate block, and a parameter-guarded assignment), so the RTL is unchanged.
 - Setup at 888.9 ps passes by 1.6 ps at SS, the thinnest margin of the release. The SDC counts port budgets from the register nearest the mean clock arrival, picked while the SDC is read; sign-off and the flow pick different registers, and in F1 sign-off read every input path 17.2 ps worse than the flow. Round 4 gave every path 30 ps in the flow's view to cover it (runs/fast-1.rst).
 - The register insertion spread at SS is 91.4 ps on the routed wires against the plan's 60 ps (a plan figure, not a sign-off bar). The tree stage balances it to 39.7 ps, and the routes in the crowded guest rows move late branches by up to 50 ps (runs/cts-2.rst, runs/cts-3.rst).
