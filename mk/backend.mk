@@ -41,6 +41,8 @@ final: $(BACKEND_DIR)/final.gds
 # STAGES
 # Each stage reads the database before it and writes its own. A stage runs
 # again when its script, its input database or its settings change content.
+# The lock and thread count are expanded when the recipe runs, so that a
+# stage's own values (an exclusive lock for a detailed route) apply.
 define backend_stage
 $(BACKEND_DIR)/stamps/$(1): $(2) FORCE
 	@$$(BACKEND_STAMP) $$@ $(2) $(foreach f,$(3) $(BACKEND_COMMON),$(BACKEND_ROOT)/$(f)) -- $(4)
@@ -48,8 +50,8 @@ $(BACKEND_DIR)/stamps/$(1): $(2) FORCE
 $(BACKEND_DIR)/$(1).odb: $(BACKEND_DIR)/stamps/$(1)
 	mkdir -p $(BACKEND_DIR)/logs $(BACKEND_DIR)/reports
 	rm -f $$@
-	set -o pipefail; cd $(BACKEND_DIR) && $(BACKEND_ENV) BACKEND_INPUT=$(2) \
-	  $(BACKEND_LOCK) $(BACKEND_OPENROAD) -no_init -threads $(BACKEND_THREADS) -exit $(BACKEND_ROOT)/$(firstword $(3)) 2>&1 \
+	set -o pipefail; cd $(BACKEND_DIR) && $$(BACKEND_ENV) BACKEND_INPUT=$(2) \
+	  $$(BACKEND_LOCK) $(BACKEND_OPENROAD) -no_init -threads $$(BACKEND_THREADS) -exit $(BACKEND_ROOT)/$(firstword $(3)) 2>&1 \
 	  | tee $(BACKEND_DIR)/logs/$(1).log > /dev/null \
 	  || { tail -30 $(BACKEND_DIR)/logs/$(1).log; exit 1; }
 	@test -f $$@ || { echo "backend: $(1) wrote no database"; exit 1; }
