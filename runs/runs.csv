@@ -37,4 +37,5 @@ g64-2 F,a76a5cb (stage in the first pass's order in a scratch copy),global route
 g64-2 G,5ad2805,global route of linen_cfe_g64 with incremental routes that may keep overflow; figures after the second repair and its incremental route; stopped in the slew repair after it,-529.4,-149937.4,-48.8,left by the incremental routes,not run,not recorded
 g64-3 H,c9b230f (stage changed in a scratch copy),global route of linen_cfe_g64: hold repair without a bound; whole route after it; slew repair at 20% and a branch balance at the end (spread 32.1 ps on the estimate),-122.5,-4135.2,0.0,0,not run,not recorded
 g64-3 I,c9b230f (stage changed in a scratch copy),global route of linen_cfe_g64 with the branch balance before every repair; stopped in its hold repair after 25 minutes at -15.9 ps; figures after the setup repair,-67.1,-1311.4,-28.1,0,not run,not recorded
-g64-3 J,the commit of runs/g64-3.rst,global route of linen_cfe_g64: hold repair without a bound; whole route after it; branch balance on that route (spread 37.5 ps); second repair and one incremental route (spread 58.5 ps),-163.4,-24559.7,-3.2,0,not run,not recorded
+g64-3 J,4b4d051,global route of linen_cfe_g64: hold repair without a bound; whole route after it; branch balance on that route (spread 37.5 ps); second repair and one incremental route (spread 58.5 ps),-163.4,-24559.7,-3.2,0,not run,not recorded
+g64-3 final,7e19ed3,final of linen_cfe_g64 after the detailed route and the ECO stages (119 threshold swaps; 42 slew buffers; 267 nets routed again); sign-off G2 at 7e19ed3 (WNS and hold from sign-off at SS and FF): SIGNOFF FAIL on slack grid ir (clocks and electrical only on stale pending rows),-110.4,-14100,7.6,0,0 (router),15908 (standard cells; macros 13786)

@@ -38,16 +38,16 @@ linen_cfe_g64,bench_conflict_cmds_per_kcycle,1000
 linen_cfe_g64,bench_peak_cmds_per_kcycle,2000
 linen_cfe_g64,bench_workload_end_ns,34350
 linen_cfe_g64,bench_workload_start_ns,2720
-linen_cfe_g64,cell_area_um2,15746.7
+linen_cfe_g64,cell_area_um2,15908.3
 linen_cfe_g64,core_area_um2,57318.6
 linen_cfe_g64,die_area_um2,58378.9
 linen_cfe_g64,excepted_endpoints,2976
 linen_cfe_g64,exceptions,10
-linen_cfe_g64,hold_slack_ns,-0.021188
+linen_cfe_g64,hold_slack_ns,0.007593
 linen_cfe_g64,max_delays_ns,10.9259
 linen_cfe_g64,period_ns,0.9259
-linen_cfe_g64,power_mw,144.05
-linen_cfe_g64,setup_slack_ns,-0.092216
+linen_cfe_g64,power_mw,144.495
+linen_cfe_g64,setup_slack_ns,-0.110413
 linen_cfe_g64,synth_cells,80832
 linen_cfe_g64,timed_endpoints,76834
-linen_cfe_g64,wire_length_um,1.41644e+06
+linen_cfe_g64,wire_length_um,1.4029e+06

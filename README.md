@@ -4,31 +4,31 @@ Linen-CFE is the guest command fetch and validation front end of a server IOMMU.
 
 The block is built flat in ASAP7 as `linen_cfe`, with 22 SRAM macros, in two revisions. The base revision runs core_clk at 1.08 GHz (925.9 ps). The faster revision, `linen_cfe_fast`, runs core_clk at 1.125 GHz (888.9 ps) and is made by four timing ECO rounds on the base's routed database (run fast-1), with the same RTL, pins, macros and clock tree, and 283 of the base's 84,918 cells touched (0.33%). Both are signed off: release 1.0 rebuilt both from a clean checkout of commit d646ccf, and sign-off run R1 on that rebuild says SIGNOFF PASS for each revision (run release-1). The RTL was frozen at commit 4e716e7, and one change followed at f85d1da (the guest status select in two register stages). The outline is a fixed 285.66 x 191.16 um die, as the specification derives it under Floorplan.
 
-A third level, `linen_cfe_g64`, is the same RTL with all 64 guests, behind a top of its own, in its own 295.38 x 197.64 um outline at the base clock. It is built from a patched copy of the sources (`make g64-src`), so no file of the released levels changes, and CI holds the 48-guest netlist and placed DEF to release 1.0's checksums. The derivative has had one full pass (run g64-1, sign-off run G1) and a second pass that stopped at global route (run g64-2), and it is not signed off. **Main is therefore not signed off as a whole, only because of `linen_cfe_g64`; release 1.0 at commit d646ccf stays the signed-off hand-off of the two 48-guest revisions.**
+A third level, `linen_cfe_g64`, is the same RTL with all 64 guests, behind a top of its own, in its own 295.38 x 197.64 um outline at the base clock. It is built from a patched copy of the sources (`make g64-src`), so no file of the released levels changes, and CI holds the 48-guest netlist and placed DEF to release 1.0's checksums. The derivative has had three passes: the first (run g64-1, sign-off run G1), a second that stopped at global route (run g64-2), and a third that reached its final views through the ECO stages (run g64-3, sign-off run G2). It is not signed off. **Main is therefore not signed off as a whole, only because of `linen_cfe_g64`; release 1.0 at commit d646ccf stays the signed-off hand-off of the two 48-guest revisions.**
 
 ![linen_cfe, run backend-12 after its second ECO round: guest state orange, retire blue, lookup red, command buffers green, fetch light blue, register ring olive, trap violet, dispatch yellow; macros white, keep-out dark red](doc/layout_routed.png)
 
-The picture is the base's final database (run backend-12 after its second ECO round, the database that S6 and R1 sign off; the clean rebuild of release-1 wrote it again byte for byte), drawn by `make pictures`. The faster revision differs from it in 283 cells and 158 rerouted nets, which the picture does not resolve. The derivative's placed and routed databases of run g64-1 are drawn by the same script in doc/layout_g64_placed.png and doc/layout_g64_routed.png.
+The picture is the base's final database (run backend-12 after its second ECO round, the database that S6 and R1 sign off; the clean rebuild of release-1 wrote it again byte for byte), drawn by `make pictures`. The faster revision differs from it in 283 cells and 158 rerouted nets, which the picture does not resolve. The derivative's placed database (runs g64-2 and g64-3) and its routed final database of run g64-3 are drawn by the same script (`make g64-pictures`) in doc/layout_g64_placed.png and doc/layout_g64_routed.png.
 
 ## Targets and results
 
-The 64-guest column comes from sign-off run **G1**, `signoff run signoff/linen_cfe_g64.toml -j 8 --record` at commit 8fc0545 on the first pass of `linen_cfe_g64` (run g64-1, database built at commit ecb9250 with final views taken straight from the detailed route): **SIGNOFF FAIL**, 24 groups passed, failed rtl, slack, clocks and electrical, each listed in signoff/pending with its figure and cause (bold in the table). `make g64-signoff`'s own checks ran beside it: check_cells and scan_flush pass, check_clock fails on the same port register, and the latency check passes. The other two columns are release 1.0's.
+The 64-guest column comes from sign-off run **G2**, `make g64-signoff SIGNOFF_ARGS=--record` at commit 7e19ed3 on the third pass of `linen_cfe_g64` (run g64-3: global route stage of attempt J, detailed route, ECO stages and final stage in the project's build folder): **SIGNOFF FAIL**, 23 groups passed, failed slack, grid, ir, clocks and electrical. Clocks and electrical failed only on pending rows with nothing left under them, which are now removed. The misses that remain are listed in signoff/pending with their figures and causes (bold in the table). `make g64-signoff`'s own checks passed: the latency check, check_cells, check_clock and scan_flush. The other two columns are release 1.0's.
 
 The figures of both revisions come from sign-off run **R1**, `make -j2 signoff-base signoff-fast SIGNOFF_ARGS=--record` at commit d646ccf, on a clean checkout whose build folder began empty (run release-1): **SIGNOFF PASS** for `linen_cfe` (27 groups passed) and for `linen_cfe_fast` (28 groups passed). The rebuild wrote every database and view byte for byte as the incremental builds had (GDS and SPEF but for their dates), so R1 judged the same layouts as the earlier sign-off runs S6 (base, at commit d073efd) and F2 (fast, at commit d50cbd7), and its layout and timing figures equal theirs; the bench changes made after S6 and F2 moved only the base's branch coverage (98.2% to 98.4%) and the faster revision's control mutants (19 to 20 of 20). Sign-off run names (S1 to S6, F1, F2, R1, R2) are not the case names of the design review. runs/signoff.csv holds R1's figures, runs/release-1.rst its report lines, and runs/backend-12.rst and runs/fast-1.rst the builds and rounds. SRAM timing rests on typical-only Liberty with a 10% derate, so every timing figure that touches an SRAM is an estimate.
 
-| target | limit | base, 925.9 ps (R1) | fast, 888.9 ps (R1) | 64 guests, 925.9 ps (G1, first pass) |
+| target | limit | base, 925.9 ps (R1) | fast, 888.9 ps (R1) | 64 guests, 925.9 ps (G2, third pass) |
 |---|---|---|---|---|
-| setup at SS, func, extracted | no negative slack | +8.5 ps (`u_guest/s3_valid` to the tail clock gates' enables) | +1.6 ps (`cmd_ready` to `u_retire/cmd_guest[0]`) | **-92.2 ps**, 485 endpoints (`cmd_ready` to `u_retire/cmd_guest[0]`) |
-| setup at TT / FF | no negative slack | +117.9 / +172.2 ps | +109.8 / +155.1 ps | +12.1 / +70.3 ps |
-| setup in shift, SS | no negative slack | +4,304.7 ps | +4,303.1 ps | +4,269.3 ps |
-| hold at SS / FF, both modes | no negative slack | +21.1 / +5.5 ps | +19.6 / +5.4 ps | +25.6 / **-21.2 ps** (TT -3.9 ps), one scan input |
-| slew and capacitance | Liberty limits (320 ps, 23.04 fF) | 0 over (worst 317.1 ps, 20.3 fF) | 0 over (worst 317.1 ps, 20.3 fF) | **185 pins over at SS** (worst 612.7 ps); capacitance 0 over (45.1 fF of 46.08) |
-| port registers near the mean clock arrival | 5% of the period (46.3 / 44.4 ps) | 38.9 ps, 0 of 794 over | 39.0 ps, 0 of 794 over | **79.3 ps, 4 of 810 over** |
-| clock slew at the registers | 60 ps at typical | 29.9 ps | 29.9 ps | 27.1 ps |
-| static IR drop, VDD / VSS | 2% per rail, fed every 50 um on M9 | 1.84% / 1.79% | 1.90% / 1.85% | 1.84% / 1.82% |
-| power at the workload, TT | reported | 141.1 mW (115.2 mW in the macros, from the kit's Liberty) | 144.0 mW (118.9 mW in the macros) | 144.1 mW (115.3 mW in the macros) |
+| setup at SS, func, extracted | no negative slack | +8.5 ps (`u_guest/s3_valid` to the tail clock gates' enables) | +1.6 ps (`cmd_ready` to `u_retire/cmd_guest[0]`) | **-110.4 ps**, 286 endpoints, all but five behind `cmd_ready` (`cmd_ready` to `u_retire/cmd_guest[0]`) |
+| setup at TT / FF | no negative slack | +117.9 / +172.2 ps | +109.8 / +155.1 ps | **-11.7 ps** (5 endpoints, `cmd_ready`) / +39.4 ps |
+| setup in shift, SS | no negative slack | +4,304.7 ps | +4,303.1 ps | +4,288.8 ps |
+| hold at SS / FF, both modes | no negative slack | +21.1 / +5.5 ps | +19.6 / +5.4 ps | +15.9 / +7.6 ps (TT +13.4 ps) |
+| slew and capacitance | Liberty limits (320 ps, 23.04 fF) | 0 over (worst 317.1 ps, 20.3 fF) | 0 over (worst 317.1 ps, 20.3 fF) | 0 over (worst 316.6 ps); capacitance 0 over |
+| port registers near the mean clock arrival | 5% of the period (46.3 / 44.4 ps) | 38.9 ps, 0 of 794 over | 39.0 ps, 0 of 794 over | 38.9 ps, 0 of 812 over |
+| clock slew at the registers | 60 ps at typical | 29.9 ps | 29.9 ps | 30.9 ps at SS (scripts/check_clock.py) |
+| static IR drop, VDD / VSS | 2% per rail, fed every 50 um on M9 | 1.84% / 1.79% | 1.90% / 1.85% | **not measured**: the run stopped on 247 clock delay cells whose supply pins are on no net, and the grid group fails on their 494 pins |
+| power at the workload, TT | reported | 141.1 mW (115.2 mW in the macros, from the kit's Liberty) | 144.0 mW (118.9 mW in the macros) | 144.5 mW |
 | detailed routing, DRC, LVS | no violation, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass |
-| equivalence, netlist against RTL, structure, crossings | pass | pass | pass | equivalence, structure and crossings pass; **netlist against RTL fails** on 3 registers behind two that synthesis removes as constants at 64 guests (with these two under `[[retimed]]`, `signoff run --only rtl` on the same views passes, run g64-2) |
+| equivalence, netlist against RTL, structure, crossings | pass | pass | pass | pass (the rtl group's two constant registers under `[[retimed]]`) |
 | frozen against the base, touched cells | keep logic, ports, pins, pin order, outline, clock tree; 5% of 84,918 | not applicable | pass; 8 added, 272 resized, 3 moved: 283 (0.33%); every round proved equivalent (runs/fast-1.rst) | not applicable |
 | gate-level bench on both netlists | pass | 24 of 24 | 24 of 24 | 24 of 24 |
 | peak / one-bank throughput | 2,000 / 1,000 commands a kcycle | 2,000 / 1,000 | 2,000 / 1,000 | 2,000 / 1,000 |
@@ -36,11 +36,11 @@ The figures of both revisions come from sign-off run **R1**, `make -j2 signoff-b
 | mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | coverage | 90% of lines and branches | 99.2% / 98.4% | 99.2% / 98.4% | 99.6% / 99.0% |
 | scan chain flush (scripts/scan_flush.py) | every chain shifts | pass, 16 chains | pass, 16 chains | pass, 16 chains (chain 15: the 430 rr_clk flops; core chains 1,157 or 1,158) |
-| SLVT share (scripts/check_cells.py) | 25% in the base, 35% | 12.94% | 13.25% | 14.62% |
-| utilization (scripts/check_cells.py) | 70% at most | 53.0% | 53.0% | 53.7% |
+| SLVT share (scripts/check_cells.py) | 25% in the base, 35% | 12.94% | 13.25% | 14.61% |
+| utilization (scripts/check_cells.py) | 70% at most | 53.0% | 53.0% | 54.0% |
 | outline | 285.66 x 191.16 um (goal 54,330 to 54,880 um2) | 54,606.8 um2 | 54,606.8 um2 | 58,378.9 um2, 295.38 x 197.64 um (goal 58,087 to 58,671 um2) |
-| cells | about 50,000 (ceiling 100,000) | 69,016 synthesized, 84,918 placed | 84,926 | 80,854 synthesized, 100,677 placed (ceiling 162,000) |
-| register insertion spread at SS (scripts/check_clock.py) | 60 ps, a plan figure, not a sign-off bar | 91.4 ps | 91.7 ps | 128.4 ps |
+| cells | about 50,000 (ceiling 100,000) | 69,016 synthesized, 84,918 placed | 84,926 | 80,832 synthesized, 101,955 final (ceiling 162,000) |
+| register insertion spread at SS (scripts/check_clock.py) | 60 ps, a plan figure, not a sign-off bar | 91.4 ps | 91.7 ps | 70.0 ps |
 
 The guest count was set to 48, the lowest the specification allows, because the first synthesis gave 72,903 cells at 64 guests and 60,979 at 48 (`make rtl-cells`). The guest state costs about 560 cells a guest, mostly in its 48-way read selects. Flat timing across a hierarchy does not apply, because the block is flat.
 
@@ -57,13 +57,14 @@ The guest count was set to 48, the lowest the specification allows, because the 
 
 ## What is closed and what is open
 
-Closed: the specification and interface (doc/), the design review table, both Murphi models (`make model`), the full RTL with all 22 macros, the fixed outline, the testbench with its runs and the buffer-to-pin latency measurement, the mutant and coverage bars, the four-state run, lint, both revisions' sign-off on a clean rebuild (R1, every group; earlier S6 and F2 on the incremental builds), the faster revision's ECO rounds (run fast-1, each round proved equivalent and within its frozen keeps), release 1.0 (R2), the reset cases in scan mode (`reset_both`), the random-start resets over forty seeds (`make reset-sweep`, runs/reset-1.rst), the hand-off views of both revisions (`make handoff`, doc/integration.rst) and the derivative's hand-off target (`make handoff-g64`, tried on its first pass's views, run g64-2), and for `linen_cfe_g64` its top and configuration, the outline derived at its first synthesis, the bench at 64 guests (G1: bench, gatesim 24 of 24, coverage 99.6% / 99.0%, mutants 30 of 30 and 20 of 20), the trap queue filled by all 64 guests, the random-start sweep at both counts, and CI's check that the 48-guest netlist and placed DEF stay as release 1.0 built them (seen to fail on a netlist synthesized with one changed RTL parameter, run g64-1).
+Closed: the specification and interface (doc/), the design review table, both Murphi models (`make model`), the full RTL with all 22 macros, the fixed outline, the testbench with its runs and the buffer-to-pin latency measurement, the mutant and coverage bars, the four-state run, lint, both revisions' sign-off on a clean rebuild (R1, every group; earlier S6 and F2 on the incremental builds), the faster revision's ECO rounds (run fast-1, each round proved equivalent and within its frozen keeps), release 1.0 (R2), the reset cases in scan mode (`reset_both`), the random-start resets over forty seeds (`make reset-sweep`, runs/reset-1.rst), the hand-off views of both revisions (`make handoff`, doc/integration.rst) and the derivative's hand-off target (`make handoff-g64`, tried on its first pass's views, run g64-2), and for `linen_cfe_g64` its top and configuration, the outline derived at its first synthesis, the bench at 64 guests (G1 and G2: bench, gatesim 24 of 24, coverage 99.6% / 99.0%, mutants 30 of 30 and 20 of 20), the derivative's hold, slew and port register bound (G2), the trap queue filled by all 64 guests, the random-start sweep at both counts, and CI's check that the 48-guest netlist and placed DEF stay as release 1.0 built them (seen to fail on a netlist synthesized with one changed RTL parameter, run g64-1).
 
 Open:
-- `linen_cfe_g64` is not signed off. Its first pass (run g64-1, sign-off run G1) misses setup at SS by 92.2 ps on 485 endpoints, hold at FF by 21.2 ps on one scan input, the slew limit on 185 pins in the guest state, and the port register bound on `u_guest/s3_select[22]` (79.3 ps against 46.3 ps). Its rtl group failed in G1 and passes with `[[retimed]]` in a run of that group alone. Run g64-2 traced each miss on the first pass's databases and stopped at global route, since none of its six attempts met the bar for a detailed route (no overflow, setup at SS within about 10 ps on the routes' estimate). So there is no second sign-off run, no derivative database with ECO stages, and no release 1.1.
-- The derivative's clock: top-tree nets detour in the guest band, whose horizontal layers are nearly full, up to 5.2 times their half-perimeter, and every whole route gives other detours (spreads of 126.4 to 158.8 ps on the estimate). The global route stage now balances the branches on its last whole route (126.4 to 37.5 ps in run g64-3's attempt J) and routes only incrementally after that, which moved one branch end by 21 ps (58.5 ps). A placement estimate ahead of the repair after the balance clears the marked nets that stopped it with EST-0104 in run g64-2.
-- The derivative's command output path: none of the 270 `cmd_` registers sits near its pin, and `cmd_ready` crosses about 560 um of wire to reach them. Held beside their pins, the registers pulled the queue's wide read selects across the guest band, and the design did not route (27 rip-up rounds in 80 minutes). What is left is a structural change, either a registered ready in front of the output registers in the derivative's top (which needs a design review and the 64-guest bench) or the plan's whole output stage at the east edge.
-- At this commit the derivative's global route stage is run g64-3's attempt J: the hold repair runs without a bound, the netlist is routed again as a whole after it, the clock branches are balanced on that route, and a second repair and one incremental route follow (runs/g64-3.rst). It ends at -163.4 ps at SS on the routes' estimate, on the command port path, with hold at FF at -3.2 ps, a register spread of 58.5 ps and no overflow. Its detailed route, ECO stages and final stage were running when this commit was made. `make signoff` builds the 48-guest revisions and the derivative side by side under a lock that keeps every detailed route alone on the machine. Its wall time and peak memory on a clean clone are not measured.
+- `linen_cfe_g64` is not signed off. Its third pass (run g64-3, sign-off run G2) misses setup at SS by 110.4 ps on 286 endpoints and at TT by 11.7 ps on 5, and its grid and IR groups fail on 247 clock delay cells whose supply pins are on no net. Hold at every corner, slew, capacitance, the port register bound, DRC, LVS, the rtl group and the function groups pass. The first pass (G1) had missed setup by 92.2 ps, hold at FF by 21.2 ps, slew on 185 pins and the port register bound by 33 ps. Release 1.1 is not made.
+- The delay cells that the global route stage adds to balance the clock were made in the database with no `global_connect` after them, so G2's grid check found their 494 supply pins on no net and the IR run could not count their current. LVS passed, since their supply pins abut the rails. The stage now connects them, and the database has not been built again with it, so the derivative's IR drop on this pass is not measured.
+- The derivative's clock: top-tree nets detour in the guest band, whose horizontal layers are nearly full, up to 5.2 times their half-perimeter, and every whole route gives other detours (spreads of 126.4 to 158.8 ps on the estimate). The global route stage now balances the branches on its last whole route (126.4 to 37.5 ps in run g64-3's attempt J) and routes only incrementally after that. On G2's routed wires the spread is 70.0 ps at SS (G1: 128.4 ps), over the plan's 60 ps, and the worst port register is 38.9 ps from the mean, within the 46.3 ps bound.
+- The derivative's command output path is its one real setup miss: `cmd_ready` has 370.4 ps of input delay and reaches the hold selects of 270 `cmd_` registers and the output queue's counters, placed 210 to 280 um west of the pin, through two long wires of 237 ps (G2). Every global route order of run g64-3 left it between -92 and -164 ps on the estimate. Held beside their pins, the registers pulled the queue's wide read selects across the guest band, and the design did not route (run g64-2). A skid stage in the derivative's top, written and run on the 64-guest bench in a scratch copy, passed only with bench counters allowed to run four commands ahead and left the interface's ownership-write barrier open for commands held in it, so it was not taken (runs/g64-3.rst). What is left is a stage that tells `u_cfe` when it is empty, which changes `linen_cfe`'s ports and the 48-guest netlist, or the output queue and the `cmd_` registers placed against the east edge together, as the plan draws them.
+- The derivative's detailed route and ECO route ran at 8 threads with peaks of 46.9 and 47.8 GB on this machine of 48.3 GB, with a swap file that an earlier pass had added. They were meant to run at 6: the back-end stage rule expanded its lock and thread count when make defined it, so no stage's own value applied, and detailed routes also took the shared lock. Commit 7e19ed3 fixes the rule. The peak at 6 threads and the wall time and peak memory of a whole `make signoff` on a clean clone are not measured.
 - In the derivative's rtl run, `doorbell_dropped` rests on the `[[retimed]]` entry and never changed in the command's 20,000 random cycles, and 94 compare points (the command buffer read addresses among them) rest on those cycles rather than a proof. Removing the two constant registers from the RTL at 64 guests changed the 48-guest netlist in both forms tried (a generate block, and a parameter-guarded assignment), so the RTL is unchanged.
 - Setup at 888.9 ps passes by 1.6 ps at SS, the thinnest margin of the release. The SDC counts port budgets from the register nearest the mean clock arrival, picked while the SDC is read; sign-off and the flow pick different registers, and in F1 sign-off read every input path 17.2 ps worse than the flow. Round 4 gave every path 30 ps in the flow's view to cover it (runs/fast-1.rst).
 - The register insertion spread at SS is 91.4 ps on the routed wires against the plan's 60 ps (a plan figure, not a sign-off bar). The tree stage balances it to 39.7 ps, and the routes in the crowded guest rows move late branches by up to 50 ps (runs/cts-2.rst, runs/cts-3.rst).
@@ -74,7 +75,7 @@ Open:
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls after checking its tools. It runs sign-off's function checks of `linen_cfe` (lock, design, bench, mutants, coverage) and of `linen_cfe_g64` (lock, design, bench; its mutants and coverage run in `make g64-function`), the flows of both levels through placement side by side with their floorplan and scan checks and `signoff run --early`, the comparison of the 48-guest netlist and placed DEF with release 1.0's checksums (signoff/linen_cfe.release.sha256, written by `scripts/release_sums.py --write`), the reference model's tests, the ECO budget script's self-test, the four-state run, the buffer-to-pin latency check and lint, and ends with a pass and fail tally. On a clean clone with an empty HOME it took 13 minutes at d63f2ff (6 passed, 0 failed), 17 minutes at d50cbd7 (7 passed, 0 failed) while a sign-off run shared the machine, 13 minutes at 023ac5a (7 passed, 0 failed), 15 minutes at 709353e, the release's records on top of d646ccf (7 passed, 0 failed), 21 minutes at 9b44a00 with both levels' steps (10 passed, 0 failed) while sign-off run G1 shared the machine, and 19 minutes at b45818e (10 passed, 0 failed) while a sign-off check of the derivative shared it.
+The test command is `make ci`, which `.ci/run` calls after checking its tools. It runs sign-off's function checks of `linen_cfe` (lock, design, bench, mutants, coverage) and of `linen_cfe_g64` (lock, design, bench; its mutants and coverage run in `make g64-function`), the flows of both levels through placement side by side with their floorplan and scan checks and `signoff run --early`, the comparison of the 48-guest netlist and placed DEF with release 1.0's checksums (signoff/linen_cfe.release.sha256, written by `scripts/release_sums.py --write`), the reference model's tests, the ECO budget script's self-test, the four-state run, the buffer-to-pin latency check and lint, and ends with a pass and fail tally. On a clean clone with an empty HOME it took 13 minutes at d63f2ff (6 passed, 0 failed), 17 minutes at d50cbd7 (7 passed, 0 failed) while a sign-off run shared the machine, 13 minutes at 023ac5a (7 passed, 0 failed), 15 minutes at 709353e, the release's records on top of d646ccf (7 passed, 0 failed), 21 minutes at 9b44a00 with both levels' steps (10 passed, 0 failed) while sign-off run G1 shared the machine, 19 minutes at b45818e (10 passed, 0 failed) while a sign-off check of the derivative shared it, and 13 minutes at 7e19ed3 (10 passed, 0 failed) while sign-off run G2 shared the machine.
 
 | target | what it does |
 |---|---|
