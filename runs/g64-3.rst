@@ -227,9 +227,16 @@ take 237 ps between them.
 The grid and IR groups failed on the branch balance's 247 delay cells. They
 are made in the database, and the global route stage had no
 ``global_connect`` after them, as the tree stage has after its own. The
-patch now connects them right after the balance. The database has not been
-built again with it, so G2's grid and IR groups stay failed, with IR not
-measured. LVS passed with them, since their supply pins abut the rails.
+patch now connects them right after the balance, before it marks them
+do-not-touch, since ``global_connect`` skips such a cell. In a session on
+G2's final database::
+
+  gc: supply pins on no net before 494
+  gc: supply pins on no net after global_connect with the cells do-not-touch 494
+  gc: supply pins on no net after 0
+
+The database has not been built again with the fix, so G2's grid and IR
+groups stay failed, with IR not measured. LVS passed with them, since their supply pins abut the rails.
 
 ==========================================  ==========================  ==========================
 figure                                      G1 (first pass)             G2 (this pass)
