@@ -65,7 +65,7 @@ Open:
 - The derivative's clock: top-tree nets detour in the guest band, whose horizontal layers are nearly full, up to 5.2 times their half-perimeter, and every whole route gives other detours (spreads of 126.4 to 158.8 ps on the estimate). The global route stage now balances the branches on its last whole route (126.4 to 37.5 ps in run g64-3's attempt J) and routes only incrementally after that. On G2's routed wires the spread is 70.0 ps at SS (G1: 128.4 ps), over the plan's 60 ps, and the worst port register is 38.9 ps from the mean, within the 46.3 ps bound.
 - The derivative's command output path is its one real setup miss: `cmd_ready` has 370.4 ps of input delay and reaches the hold selects of 270 `cmd_` registers and the output queue's counters, placed 210 to 280 um west of the pin, through two long wires of 237 ps (G2). Every global route order of run g64-3 left it between -92 and -164 ps on the estimate. Held beside their pins, the registers pulled the queue's wide read selects across the guest band, and the design did not route (run g64-2). A skid stage in the derivative's top, written and run on the 64-guest bench in a scratch copy, passed only with bench counters allowed to run four commands ahead and left the interface's ownership-write barrier open for commands held in it, so it was not taken (runs/g64-3.rst). What is left is a stage that tells `u_cfe` when it is empty, which changes `linen_cfe`'s ports and the 48-guest netlist, or the output queue and the `cmd_` registers placed against the east edge together, as the plan draws them.
 - The derivative's detailed route and ECO route ran at 8 threads with peaks of 46.9 and 47.8 GB on this machine of 48.3 GB, with a swap file that an earlier pass had added. They were meant to run at 6: the back-end stage rule expanded its lock and thread count when make defined it, so no stage's own value applied, and detailed routes also took the shared lock. Commit 7e19ed3 fixes the rule. The peak at 6 threads and the wall time and peak memory of a whole `make signoff` on a clean clone are not measured.
-- In the derivative's rtl run, `doorbell_dropped` rests on the `[[retimed]]` entry and never changed in the command's 20,000 random cycles, and 94 compare points (the command buffer read addresses among them) rest on those cycles rather than a proof. Removing the two constant registers from the RTL at 64 guests changed the 48-guest netlist in both forms tried (a generate block, and a parameter-guarded assignment), so the RTL is unchanged.
+- In the derivative's rtl run, `doorbell_dropped` rests on the `[[retimed]]` entry and never changed in the command's 20,000 random cycles, and 94 compare points in that run and 98 in G2 (the command buffer read addresses among them) rest on those cycles rather than a proof. Removing the two constant registers from the RTL at 64 guests changed the 48-guest netlist in both forms tried (a generate block, and a parameter-guarded assignment), so the RTL is unchanged.
 - Setup at 888.9 ps passes by 1.6 ps at SS, the thinnest margin of the release. The SDC counts port budgets from the register nearest the mean clock arrival, picked while the SDC is read; sign-off and the flow pick different registers, and in F1 sign-off read every input path 17.2 ps worse than the flow. Round 4 gave every path 30 ps in the flow's view to cover it (runs/fast-1.rst).
 - The register insertion spread at SS is 91.4 ps on the routed wires against the plan's 60 ps (a plan figure, not a sign-off bar). The tree stage balances it to 39.7 ps, and the routes in the crowded guest rows move late branches by up to 50 ps (runs/cts-2.rst, runs/cts-3.rst).
 - Mutant 13 survives in both revisions' sign-off runs: guest 12's clock gate test enable inverted. The registers behind that gate only load values that they already hold when the gate opens, so no run at the ports tells it apart. The `make sim` build now checks in `reset_both` that every clock gate passes each edge while `scan_en` is high, and that check fails on this mutant, but sign-off's bench cannot look inside the design. On the netlist, scripts/scan_flush.py would see the missing shift clocks.
