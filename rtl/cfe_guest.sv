@@ -779,6 +779,7 @@ module cfe_guest #(
   logic [NUM_GUESTS-1:0] done_hit;
   logic [NUM_GUESTS-1:0] stop_hit;
   logic [NUM_GUESTS-1:0] doorbell_hit;
+  logic [NUM_GUESTS-1:0] tail_reject_hit;
   logic [NUM_GUESTS-1:0] tail_stop_hit;
   logic [NUM_GUESTS-1:0] tail_write;
   logic [NUM_GUESTS-1:0] control_hit;
@@ -796,6 +797,9 @@ module cfe_guest #(
   assign done_hit = decode_guest(read_done_guest) & {NUM_GUESTS{read_done_valid}};
   assign stop_hit = stop_select & {NUM_GUESTS{stop_valid}};
   assign doorbell_hit = (decode_guest(s2_guest) & {NUM_GUESTS{s2_valid}}) | (s3_select & {NUM_GUESTS{s3_valid}});
+  // An out-of-range doorbell in stage 3, which will stop its guest unless a
+  // command trap has already done so.
+  assign tail_reject_hit = s3_select & {NUM_GUESTS{s3_valid & s3_reject}};
   // For the selected guest, s3_stopped reduces to that guest's own stop bit
   // and stop hit, so each guest reads those instead of the shared compare.
   assign tail_stop_hit = s3_select & ~stopped & ~stop_hit & {NUM_GUESTS{s3_execute & s3_reject}};
@@ -835,6 +839,7 @@ module cfe_guest #(
     logic       clear_slots;
     logic       stop_take;
     logic       kill;
+    logic       dispatch_kill;
     logic       running;
     logic [1:0] leave_count;
     logic [1:0] discard_count;
@@ -906,7 +911,14 @@ module cfe_guest #(
     // same edge stops nothing and is counted as a discard.
     assign stop_take = stop_hit[g] & ~stopped_q;
     assign clear_slots = op_enable | op_disable | op_resume | stop_take | tail_stop_hit[g];
+    // A doorbell holds its guest out of the fetch pick while its tail is
+    // checked and written, since the tail decides what that pick may take.
+    // Dispatch takes only filled slots, which an accepted doorbell leaves as
+    // they are, so only an out-of-range doorbell holds dispatch, from its
+    // stage 3 until the stop shows in running. A dispatch in the cycle of
+    // the stop is then handled as at a command trap in that cycle.
     assign kill = stop_hit[g] | doorbell_hit[g] | control_hit[g] | control_next[g];
+    assign dispatch_kill = stop_hit[g] | tail_reject_hit[g] | control_hit[g] | control_next[g];
     assign running = enabled_q & ~stopped_q;
 
     assign leave_count = {1'b0, leave_hit_0[g]} + {1'b0, leave_hit_1[g]};
@@ -1116,7 +1128,7 @@ module cfe_guest #(
           fetch_two[g] <= ~fetch_q[0]
                         & (tail_q[14:1] != fetch_q[14:1])
                         & (occupancy_q <= 4'd6);
-        dispatch_blocked_q <= ~(~kill & running & ~c1_valid_next
+        dispatch_blocked_q <= ~(~dispatch_kill & running & ~c1_valid_next
                                 & (dispatch_pick ? (dispatch_two ? slot_valid_q[slot_2] : slot_valid_q[slot_1])
                                                  : slot_valid_q[dispatch_slot_q]));
         dispatch_pair_q[g] <= dispatch_pick ? (dispatch_two ? slot_valid_q[slot_3] : slot_valid_q[slot_2])

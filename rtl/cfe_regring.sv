@@ -96,12 +96,24 @@ module cfe_regring #(
   );
 
   // CORE_CLK HALF
+  // The node's own reset is seen on core_clk two cycles after the node has
+  // taken it, so the engine sets its response toggle only while the node is
+  // held in reset and cannot load the answer.
+  logic node_rst_in_core_n;
+
+  cfe_sync2 u_node_rst_sync (
+    .clk (clk),
+    .d   (ring_rst_n),
+    .q   (node_rst_in_core_n)
+  );
+
   cfe_ring_engine #(
     .NUM_GUESTS (NUM_GUESTS)
   ) u_engine (
     .clk                  (clk),
     .rst_n                (rst_n),
     .ring_rst_n           (ring_rst_in_core_n),
+    .node_rst_n           (node_rst_in_core_n),
     .scan_en              (scan_en),
     .request_toggle       (request_toggle),
     .request_operation    (request_hold[83:80]),

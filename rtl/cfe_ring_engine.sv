@@ -5,6 +5,7 @@ module cfe_ring_engine #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        ring_rst_n,          // ring reset seen on core_clk
+  input  logic        node_rst_n,          // ring node's own reset seen on core_clk
   input  logic        scan_en,
 
   // CROSSING FROM THE RING
@@ -389,11 +390,15 @@ module cfe_ring_engine #(
       response_wanted <= 1'b0;
   end
 
-  // The toggle keeps its value through a ring reset, where the ring side
-  // follows it. A core reset returns it to zero and the held answer to ERROR,
-  // so a request in flight is answered ERROR if the ring sees that edge.
+  // Neither the toggle nor the held answer changes at a core reset, since
+  // the node may load the answer up to three rr_clk cycles after the toggle
+  // flips and learns of a core reset only two rr_clk cycles after the pin.
+  // A request that the core has not answered is answered ERROR by the
+  // node's abort path instead. The toggle is set to zero only while the
+  // node itself is held in reset, which gives it a known start. The answer
+  // changes only with a toggle edge, so it takes no reset.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!node_rst_n)
       response_toggle <= 1'b0;
     else if (finish & response_wanted)
       response_toggle <= !response_toggle;
@@ -401,16 +406,13 @@ module cfe_ring_engine #(
 
   cfe_clkgate u_response_gate (
     .clk         (clk),
-    .enable      (finish | !rst_n),
+    .enable      (finish & response_wanted),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    if (!rst_n)
-      response_hold <= {STATUS_ERROR, 64'h0};
-    else
-      response_hold <= {finish_status, finish_data};
+    response_hold <= {finish_status, finish_data};
   end
 
   // UNIT REQUESTS

@@ -76,19 +76,26 @@ reason = "scan_mode hands the reset pins past their synchronisers to the synchro
 scheme = "synchroniser"
 from = ["u_regring/u_node/request_toggle"]
 to = ["u_regring/u_engine/u_request_sync/*"]
-reason = "request toggle from the ring node on rr_clk, flipped once for each request and held until the response returns"
+reason = "request toggle from the ring node on rr_clk, flipped once for each request and held until the response returns; a ring reset returns it to zero only after the core has seen that reset, and the core takes no request meanwhile"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regring/u_engine/response_toggle"]
 to = ["u_regring/u_node/u_response_sync/*"]
-reason = "response toggle from the core engine, flipped once for each response and held until the next request"
+reason = "response toggle from the core engine, flipped once for each response and held until the next request; a core reset leaves it alone, and it is set to zero only while the ring node is held in reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regring/u_engine/core_ready"]
 to = ["u_regring/u_node/u_ready_sync/*"]
 reason = "core ready level, low while the core is in reset or clearing its bitmaps"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_rst_sync/*"]
+to = ["u_regring/u_node_rst_sync/*"]
+modes = ["func"]
+reason = "the ring node's synchronised reset, seen on core_clk two cycles after the node has taken it; it only sets the response toggle to zero"
 
 [[crossing]]
 scheme = "qualified"
@@ -100,7 +107,7 @@ reason = "request word held from the toggle until the response; the engine loads
 scheme = "qualified"
 from = ["u_regring/u_engine/response_hold"]
 to = ["u_regring/u_node/response_status", "u_regring/u_node/response_data"]
-reason = "response word held from the toggle until the next request; the node loads its status and data registers only when the response synchroniser shows a new toggle"
+reason = "response word loaded only at the edge where the toggle flips and kept through either reset, so it is held from the toggle until the next request; the node loads its status and data registers only when the response synchroniser shows a new toggle"
 
 # PORTS
 # The specification's budgets are for func. Shift keeps the same shares of
