@@ -140,10 +140,11 @@ set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # CLOCK CROSSINGS
-# rr_clk and core_clk are asynchronous. Every path between them is a toggle
-# handshake: the toggle enters a two-stage synchroniser and the request or
-# response data is held until the far side has taken it. The skew between
-# toggle and data is bounded by one core_clk period, and hold does not apply.
+# rr_clk and core_clk are asynchronous. Every path between them enters a
+# two-stage synchroniser (a toggle, core_ready or the ring node's reset) or
+# carries request or response data held until the far side has taken it. The
+# skew between toggle and data is bounded by one core_clk period, and hold
+# does not apply.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks rr_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks rr_clk] -to [get_clocks core_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rr_clk]

@@ -63,7 +63,8 @@ Serious
        starts at base + 0xF0 as an unaligned 32-byte beat and command 0 is
        never fetched. A resume at an odd head reads the even command twice.
      - Every read fetches the aligned pair that holds the fetch pointer. It
-       takes one command when the pointer is odd or one command remains.
+       takes one command when the pointer is odd, one command remains, or at
+       most one slot was free when the guest became eligible.
        Halves are written by index parity.
      - pointers (odd tails, wrap, resume at odd heads), ``make model``
      - pointers passes, ``make model`` passes
@@ -112,8 +113,8 @@ Serious
        reset alone makes the next request look already seen.
      - Each reset is synchronised into both domains, both halves of both
        crossings are idle while either domain is in reset, a request in
-       flight at a core reset is answered ERROR, and the minimum reset length
-       covers the far side.
+       flight at a core reset is answered ERROR unless the core answered it
+       before the reset, and the minimum reset length covers the far side.
      - Each reset case of the requirements, with its runs:
 
        - core alone: reset_core, reset_both

@@ -331,19 +331,20 @@ Resets
 
 - ``rst_core_n`` and ``rst_ring_n`` are asynchronous and active low. Each
   enters a two-stage ``cfe_rst_sync`` in its own domain and another in the
-  other domain, and every register resets synchronously. They may be
+  other domain, and every reset acts synchronously. They may be
   asserted and released in any order and at any time.
 - Each reset must stay low for at least 8 rr_clk periods (80 ns), and both
   clocks must run while either reset is low.
 - After ``rst_core_n`` rises, the block clears its ownership bitmaps and
   raises ``db_ready`` no later than 300 core_clk cycles later. Register ring
-  requests to this node are answered NOT_READY until then.
+  reads and writes to this node are answered NOT_READY until then.
 - A core reset leaves nothing for the hypervisor to reuse. Every guest is
   disabled, every stream and domain is owned by nobody, RING_BASE reads 0
   and every trap record reads zero, so the hypervisor sets each guest up
-  again. A ring reset alone loses the packets that the node holds and the
-  response to a request in flight, which has then been performed once or
-  not at all.
+  again. A request in flight at a core reset is answered ERROR, or with its
+  answer if the core answered it before the reset. A ring reset alone loses
+  the packets that the node holds and the response to a request in flight,
+  which has then been performed once or not at all.
 - ``axi_rready`` rises one cycle after the core leaves reset, before the
   bitmap clear ends. A beat that arrives then has no read outstanding and is
   dropped and counted.
@@ -351,9 +352,9 @@ Resets
   the tester holds them static while the chains shift. A reset pin then
   reaches its own domain at the first edge of that domain's clock, in both
   directions, and a core reset is seen on the ring side at once, so an own
-  request that arrives after ``rst_core_n`` falls is answered NOT_READY. The
-  bench's reset_both run checks this, and also checks that in functional
-  mode neither pin reaches its domain at the first edge.
+  read or write that arrives after ``rst_core_n`` falls is answered
+  NOT_READY. The bench's reset_both run checks this, and also checks that in
+  functional mode neither pin reaches its domain at the first edge.
 
 Scan
 ----

@@ -550,8 +550,9 @@ holds the next ring index. For ring index i of a guest with base B and size
 code k, the address is B with bits [k+3:4] replaced by (i mod 2^k) with its
 lowest bit cleared, and bits [3:0] zero. The even index returns in
 ``axi_rdata[127:0]`` and the odd one in ``axi_rdata[255:128]``. A read
-carries one command when the fetch pointer is odd or only one command is
-pending, and two otherwise.
+carries one command when the fetch pointer is odd, only one command is
+pending, or at most one slot was free when the guest last became eligible
+for the pick, and two otherwise.
 
 - Guests with commands to fetch are served in round robin by guest ID. After
   a read of guest g, the next read goes to the first guest above g that can
@@ -692,7 +693,9 @@ A GUEST_CONTROL write whose bits [1:0] are 0 is answered OK and does
 nothing. The other bits of a control or head write are ignored. A head write
 does not require reads outstanding to be zero. Note that enable does not
 check the ring setup: after a core reset RING_BASE is zero, and a guest
-enabled before its base write would fetch from address 0.
+enabled before its base write would fetch from address 0. Its size code is
+then 0, for which fetch and the doorbell check are not defined, so RING_BASE
+must be written before enable.
 
 The *in-pipeline count* is the number of the guest's commands that have been
 dispatched from the command buffer and have not yet left, trapped or been
@@ -748,13 +751,16 @@ Node behaviour
   and the read data (zero for writes and for any status but OK). A request
   with an operation other than 0x1 or 0x2 is answered ERROR.
 - The node executes one own request at a time. Other packets keep flowing
-  meanwhile. A second own request waits at the input, with ``rr_in_ready``
-  low, until the first one's response is queued, and the packets behind it
-  wait too.
+  meanwhile. A second own request waits in the input register until the first
+  one's response is queued, and the packets behind it wait too.
+  ``rr_in_ready`` falls when the first of them fills the one-entry skid.
+  While ``rr_out_ready`` is held low, up to four own requests can be
+  unanswered.
 - Forwarded packets keep their order. The order between a response and the
   forwarded packets is free, and neither waits indefinitely on the other.
 - While the core is in reset or clearing its bitmaps (NODE_STATUS bit 0
-  low), every own request is answered NOT_READY with zero data.
+  low), every own request is answered NOT_READY with zero data, except that
+  an illegal operation is answered ERROR.
 
 Address map
 ~~~~~~~~~~~
@@ -969,7 +975,7 @@ Resets
 ------
 
 Both resets are asynchronous inputs, synchronised inside the block into both
-clock domains. Every register resets synchronously, so **both clocks must
+clock domains. Every reset acts synchronously, so **both clocks must
 run while either reset is low**.
 
 - Each reset must stay low for at least 8 rr_clk periods (80 ns).
@@ -987,25 +993,27 @@ run while either reset is low**.
    * - Reset
      - Outcome
    * - Core alone
-     - Every core_clk register returns to its reset value, so every guest is
-       disabled, the trackers are empty and the output queue and trap port
-       are empty. After release the twelve bitmap banks are cleared in 256
-       cycles, and the ring table is written with zero in the first 64 of
+     - Every core_clk register except the response crossing's held answer
+       and toggle, which keep their values, returns to its reset value, so
+       every guest is disabled, the trackers are empty and the output queue
+       and trap port are empty. After release the twelve bitmap banks are
+       cleared in 256 cycles, and the ring table is written with zero in the first 64 of
        them, so RING_BASE reads 0. Every trap record reads zero, since its
        valid bit resets. ``db_ready`` and NODE_STATUS bit 0 rise no later
        than 300 cycles after ``rst_core_n`` rises. The register ring
-       keeps forwarding. Own requests are answered NOT_READY until the clear
-       ends, and a request that was crossing to the core when the reset came
-       is answered ERROR.
+       keeps forwarding. Own read and write requests are answered NOT_READY
+       until the clear ends. A request that was crossing to the core when
+       the reset came is answered ERROR, or with its answer if the core answered it
+       before the reset.
    * - Ring alone
      - The ring node returns to reset and any packet that it holds is lost.
        ``rr_in_ready`` rises a few rr_clk cycles after ``rst_ring_n`` rises.
        The core keeps running. A request that had already reached the core
        is performed once or not at all, never twice or with other data, and
-       its response is not sent.
+       its response is not sent. NODE_STATUS keeps its bits and counts.
    * - Both
-     - As the two together. Own requests are answered NOT_READY until the
-       core has cleared its bitmaps.
+     - As the two together. Own read and write requests are answered
+       NOT_READY until the core has cleared its bitmaps.
 
 When requests meet
 ------------------
@@ -1023,7 +1031,7 @@ either order can happen and the testbench must accept both.
    * - Doorbell and fetch pick of one guest in one cycle
      - The pick uses the old tail. The commands added by the doorbell are
        fetched in a later cycle. Nothing is fetched twice or early.
-   * - Doorbell and enable, disable or head write of one guest
+   * - Doorbell and enable, disable, resume or head write of one guest
      - Order free. The two are never decided in one cycle, and the doorbell
        is handled against the state before or after the request, by the
        rules of `Doorbell`_.
@@ -1078,10 +1086,11 @@ Throughput and latency
 ----------------------
 
 The lanes check two commands a cycle when the two lookups of a pair hit
-different bitmap banks, and never less than one a cycle. A pair conflicts
-only when both of its commands check ownership and they need the same stream
-bank, or the same domain bank, at different rows. A command that already
-traps in decode (FETCH, OPCODE or RESERVED) reads no bank and never
+different bitmap banks, and never less than one a cycle. Stream s lies in
+bank s mod 8 at row s / 8, and domain d in bank d mod 4 at row d / 4. A pair
+conflicts only when both of its commands check ownership and they need the
+same stream bank, or the same domain bank, at different rows. A command that
+already traps in decode (FETCH, OPCODE or RESERVED) reads no bank and never
 conflicts, and two lookups of one row share a single read. This rate holds when
 enough commands are buffered. The supply that a guest can give depends on
 the fabric round trip, and the Linen-CFE block specification (Throughput)

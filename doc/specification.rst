@@ -251,10 +251,14 @@ eligibility from the new tail, so the pick can grant the guest in cycle 5.
 On an idle block the read is then at the AR port 4 cycles after the grant,
 and with ``axi_arready`` high its handshake comes 9 cycles after the
 doorbell's transfer. A doorbell also holds its guest out of the fetch pick
-in cycles 3 and 4, while its tail is checked and written. A guest that
-still has commands to fetch can therefore see its next grant move by up to
-two cycles. The pointers bench run (``make sim``) rings every guest on an
-idle block, once for four commands and 6 cycles later for four more, and
+in cycles 3 and 4, while its tail is checked and written. The round robin
+passes over a guest that is held out when its turn comes, so that guest's
+next read can come up to a whole round later (31 cycles after its last one
+with 16 busy guests). An accepted doorbell does not hold the dispatch
+pick. An out-of-range one holds its guest out of it from the cycle after it
+enters stage 3 until the stop shows, and a command dispatched in the cycle
+of the stop is discarded at retire, as at a command trap. The pointers
+bench run (``make sim``) rings every guest on an idle block, once for four commands and 6 cycles later for four more, and
 requires the reads at exactly 9, 15, 19 and 23 cycles after the first
 doorbell. All 48 guests meet it.
 
@@ -428,21 +432,35 @@ whose test enable is ``scan_en``. Port registers are gated alike or not at
 all, so that they sit within 5% of the period (or 30 ps) of the mean clock
 arrival, which is where the port budgets count from.
 
-The two clocks meet only in the register ring's toggle handshakes. A toggle
-crosses through ``cfe_sync2`` while its data is held until the far side has
-taken it, so the constraints bound every crossing path to one core_clk period
-and drop its hold check.
+The two clocks meet only in the register ring's toggle handshakes, the
+core_ready level and the reset synchronisers. A toggle crosses through
+``cfe_sync2`` while its data is held until the far side has taken it, so the
+constraints bound every crossing path to one core_clk period and drop its
+hold check.
 
 Resets
 ~~~~~~
 
-ASAP7's scan flops have no asynchronous reset, so every register resets
+ASAP7's scan flops have no asynchronous reset, so every reset acts
 synchronously. Each reset pin enters a two-stage ``cfe_rst_sync`` in its own
 domain and another in the other domain. Assertion and release are both
 synchronised, and in scan_mode the pins replace the synchronised resets.
 While either domain is in reset, both halves of both crossings are held
-idle. After every core reset the twelve bitmap banks are cleared in parallel,
-256 cycles, before the doorbell and the register accesses open. The ring
+idle. The ring reset returns the request toggle to zero, and the held
+request has no reset. The core sees a ring reset two core cycles after the
+pin, well before the ring domain's reset changes the toggle, so that change
+is never taken as a request. The response toggle and its held answer keep
+their values through a core reset, since the node may still be loading the
+answer when one comes. The answer has no reset and is loaded only at the
+edge where the toggle flips, so the node has loaded it before it sends the
+next request. The toggle returns to zero only while the node itself is in
+reset, seen on core_clk through a two-stage synchroniser of the node's
+reset. At a core reset the node answers ERROR to a request that the core
+has not answered, and a request that the core answered just before the
+reset may get that answer.
+
+After every core reset the twelve bitmap banks are cleared in parallel, 256
+cycles, before the doorbell and the register accesses open. The ring
 table is written with zero in the first 64 of those cycles, and the trap
 record valid bits are flops that reset, so no SRAM contents from before the
 reset can be read.
@@ -823,9 +841,12 @@ them is bounded by the buffer slots and the read IDs:
   cycles. With 32 entries, one read a cycle is sustained up to R = 29.
   Beyond that the supply falls to 64/(R + 3) commands a cycle.
 - Every pick must take two commands for the full rate, which holds when each
-  busy guest has at least two pending and two free slots. A ring access costs
-  one pick, and a ring write to a bitmap bank stalls the lanes that need it
-  for one cycle. The bench figures are measured without ring traffic.
+  busy guest has at least two pending and two free slots when it becomes
+  eligible. A ring access costs one pick, and a ring write to a bitmap bank
+  stalls the lanes that need it for one cycle. A doorbell can cost its guest
+  a turn of the fetch pick, and an accepted one costs no dispatch cycle (see
+  `Fetch and returning beats`_). The bench figures are measured without
+  ring traffic.
 - ``make sim`` at commit 94904bf printed ``FIGURE peak_cmds_per_kcycle
   2000`` and ``FIGURE conflict_cmds_per_kcycle 1000``, the limits exactly.
 
