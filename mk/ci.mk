@@ -17,7 +17,7 @@ ci-signoff-g64:
 
 # RELEASED VIEWS
 # The 48-guest netlist and placed DEF that ci-flow builds must stay as
-# release 1.0 built them. The DEF is written from the placed database.
+# their recorded checksums say. The DEF is written from the placed database.
 ci-release:
 	cd build/flow && FLOW_DIR=$$PWD $(OPENROAD) -no_init -exit $(CURDIR)/flow/place_def.tcl > logs/place_def.log 2>&1 \
 	  || { tail -20 logs/place_def.log; exit 1; }
@@ -30,7 +30,7 @@ ci-budget:
 	python3 scripts/check_eco_budget.py --self-test
 
 # Sign-off's function checks and the flows of both levels run side by
-# side. The 48-guest flow's views are then held to release 1.0's.
+# side. The 48-guest flow's views are then held to their recorded checksums.
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/*.status
