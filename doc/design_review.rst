@@ -96,7 +96,9 @@ Serious
      - The specification states the supply bound 8/(R + 6) a guest and the
        (R + 6)/4 busy guests that the full rate needs. The two bench figures
        are defined with 16 busy guests at R = 20.
-     - peak and conflict, FIGURE lines held by the limits
+     - peak and conflict, FIGURE lines held by the limits; peak also counts
+       40 windows of 1,000 cycles while the 16 guests top up their rings by
+       doorbell
      - peak 2,000 and conflict 1,000, both at their limits
    * - R5
      - Guest 7 ends with head = tail = 40 on a 64-entry ring, is disabled,
@@ -134,7 +136,9 @@ Serious
          the ring during the bitmap clear (reset_steps); forty seeds of the
          two runs at each guest count in ``make reset-sweep`` (row T4)
        - in each cycle of a crossing: the core alone in each core cycle of a
-         bitmap write's crossing (reset_core), the ring alone every second
+         bitmap write's crossing and of a RING_BASE read's answer, with the
+         held answer checked steady until the node loads it (reset_core),
+         the ring alone every second
          core cycle across it (reset_ring), both together in each core cycle
          of a ring base write's crossing (reset_steps)
        - in scan_mode, where the pins replace the synchronised resets: each

@@ -835,7 +835,9 @@ them is bounded by the buffer slots and the read IDs:
 - With eight slots, one busy guest supplies at most 8/(R + 8) commands a
   cycle, and two commands a cycle need (R + 8)/4 busy guests. At R = 20 that
   is 0.29 a guest and 7 guests. The peak bench run uses 16, which leaves a
-  factor of 2.3. The pick's own limit of 0.5 a guest binds only below
+  factor of 2.3. It then counts 40 windows of 1,000 cycles while each guest
+  tops up its ring by doorbell whenever fewer than 200 commands are pending,
+  and every window must hold 2,000 commands. The pick's own limit of 0.5 a guest binds only below
   R = 8.
 - A tracker entry is busy from the pick register to the beat stage, R + 3
   cycles. With 32 entries, one read a cycle is sustained up to R = 29.

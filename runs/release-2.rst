@@ -1,5 +1,5 @@
-Run release-2: release 1.1 of all three levels (in progress)
-=============================================================
+Run release-2: release 1.1 of all three levels (ended unfinished)
+=================================================================
 
 Release 1.1 is built from commit 8fe6dc5 in a clean clone placed beside the
 project's checkout, so that the sign-off command's lock check finds the
@@ -105,12 +105,32 @@ allocator arenas limited to two) had done 30,000 of its 66,284 pin access
 groups after 16 minutes, where the default had done all of them in 3.5,
 and was stopped; that setting is not used.
 
-Left for the rest of the run
-----------------------------
+How the run ended
+-----------------
 
-The run was started in a clean clone in ``/work/release11`` with its build
-folder under ``/var/cache/linen_cfe/build-rel11``. A session stop ends it;
-it is then resumed by ``make signoff SIGNOFF_ARGS=--record`` in the same
-build folder at the same commit (8fe6dc5), and make redoes only the stages
-that had not ended. This record will say so, and give the wall time and
-memory of both parts.
+The run went on after the figures above were committed, until the session
+stopped; its build folder was on a machine that has since been replaced,
+so it was never resumed. What it printed after 05:51 UTC:
+
+- 06:37: ``scripts/release_compare.py`` on the release build found every
+  base line as release 1.0 (final.odb ae59cefc, final.def bbb4efe8,
+  final.v 67cefc4a, GDS 14,866,440 records). The faster revision was in
+  its rounds and was never compared.
+- The derivative's final stage, in the flow's view on the routed
+  extraction: setup at SS +4.3 ps, hold +6.4 / +6.2 ps at SS / FF.
+  scripts/check_clock.py passed with a register spread of 58.5 ps at SS on
+  the routed wires and the worst port register +26.2 ps from the mean;
+  check_cells (53.7%) and scan_flush passed. Its ECO route at 8 threads
+  peaked at 47.4 GB, and the machine used 72 MB of swap.
+- Sign-off run G3 of the derivative (``make g64-signoff`` inside
+  ``make signoff SIGNOFF_ARGS=--record``, at 8fe6dc5): SIGNOFF FAIL with 25
+  groups passed. Slack, grid and ir failed only on their pending rows,
+  under which nothing failed any more (setup at SS and TT, grid pins, ir).
+  Its figures were written to the clone's runs/signoff.csv and are not in
+  this repository.
+- The base's sign-off run had started and ended unfinished at the stop.
+  No release run and no hand-off run were made.
+
+Release 1.1 is not made. Commit 780026c then mended two RTL defects
+(run mend-1), so the three levels are laid out again from that RTL, and
+this run is not resumed.

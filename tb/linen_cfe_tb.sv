@@ -2204,11 +2204,115 @@ module linen_cfe_tb;
     feeder_on = 1'b0;
   endtask
 
-  task automatic run_throughput(input logic conflict);
+  // PEAK RATE UNDER DOORBELLS
+  // The 16 guests of the peak run each start with 128 commands on a ring of
+  // 1,024, and every 16 cycles a guest with fewer than 200 pending gets 128
+  // more and a doorbell. The guests drain at the same rate, so their doorbells
+  // come in bursts on consecutive cycles, about once every 1,000 cycles. The
+  // rate is counted in windows of 1,000 cycles after a warm-up, and each
+  // window must reach the peak figure's limit. A doorbell may only move its
+  // own guest's picks, because every other guest has commands to send.
+  // Without ring traffic the run is the same for every seed, so one tick in
+  // each window is made a cycle longer. The bursts then meet the guests'
+  // round of picks at each of its 16 phases within 16 windows.
+  localparam int TOP_UP_STREAM_EVEN = 0;      // stream bank 0, domain bank 0
+  localparam int TOP_UP_DOMAIN_EVEN = 0;
+  localparam int TOP_UP_STREAM_ODD = 2047;    // stream bank 7, domain bank 3
+  localparam int TOP_UP_DOMAIN_ODD = 1023;
+  localparam int TOP_UP_TICK = 16;
+  localparam int TOP_UP_BELOW = 200;
+  localparam int TOP_UP_COUNT = 128;
+  localparam int TOP_UP_LOW = 64;
+  localparam int TOP_UP_WARM = 3000;
+  localparam int TOP_UP_WINDOW = 1000;
+  localparam int TOP_UP_WINDOWS = 40;
+
+  task automatic top_up_guests();
+    int g;
+    for (int i = 0; i < 16; i++) begin
+      g = throughput_guest(i);
+      if (int'(g_posted[g] - g_next[g]) < TOP_UP_BELOW)
+        post_on(g, TOP_UP_COUNT, TOP_UP_STREAM_EVEN, TOP_UP_DOMAIN_EVEN, TOP_UP_STREAM_ODD, TOP_UP_DOMAIN_ODD);
+    end
+  endtask
+
+  task automatic top_up_windows();
+    longint counts [TOP_UP_WINDOWS];
+    longint mark;
+    longint seen_doorbell;
+    int     next_tick;
+    int     window;
+    int     back_to_back;
+    int     short_windows;
+    longint lowest;
+    longint highest;
+    int     g;
+    for (int i = 0; i < 16; i++)
+      post_on(throughput_guest(i), TOP_UP_COUNT, TOP_UP_STREAM_EVEN, TOP_UP_DOMAIN_EVEN,
+              TOP_UP_STREAM_ODD, TOP_UP_DOMAIN_ODD);
+    leave_count_window = 0;
+    counting = 1'b1;
+    mark = 0;
+    seen_doorbell = db_last_cycle;
+    back_to_back = 0;
+    next_tick = TOP_UP_TICK;
+    for (int cycle = 1; cycle <= TOP_UP_WARM + TOP_UP_WINDOWS * TOP_UP_WINDOW; cycle++) begin
+      @(posedge core_clk);
+      if (cycle == next_tick) begin
+        top_up_guests();
+        next_tick += TOP_UP_TICK;
+      end
+      if (db_last_cycle != seen_doorbell) begin
+        if (db_last_cycle == seen_doorbell + 1)
+          back_to_back++;
+        seen_doorbell = db_last_cycle;
+      end
+      if (cycle == TOP_UP_WARM)
+        mark = leave_count_window;
+      if (cycle > TOP_UP_WARM) begin
+        for (int i = 0; i < 16; i++) begin
+          g = throughput_guest(i);
+          if (int'(g_tail[g] - g_next[g]) < TOP_UP_LOW)
+            fail($sformatf("guest %0d down to %0d pending commands under the doorbells", g, g_tail[g] - g_next[g]));
+        end
+        if ((cycle - TOP_UP_WARM) % TOP_UP_WINDOW == 0) begin
+          window = (cycle - TOP_UP_WARM) / TOP_UP_WINDOW - 1;
+          counts[window] = leave_count_window - mark;
+          mark = leave_count_window;
+          next_tick++;
+        end
+      end
+    end
+    counting = 1'b0;
+
+    short_windows = 0;
+    lowest = counts[0];
+    highest = counts[0];
+    for (int w = 0; w < TOP_UP_WINDOWS; w++) begin
+      if (counts[w] < lowest)
+        lowest = counts[w];
+      if (counts[w] > highest)
+        highest = counts[w];
+      if (counts[w] < 2000) begin
+        short_windows++;
+        note($sformatf("window %0d, %0d to %0d cycles after the first doorbells: %0d commands", w,
+                       TOP_UP_WARM + w * TOP_UP_WINDOW, TOP_UP_WARM + (w + 1) * TOP_UP_WINDOW, counts[w]));
+      end
+    end
+    note($sformatf("%0d windows of %0d cycles under %0d doorbells, %0d of them in the cycle after another: %0d to %0d commands",
+                   TOP_UP_WINDOWS, TOP_UP_WINDOW, db_transfers, back_to_back, lowest, highest));
+    if (back_to_back == 0)
+      fail("no two doorbells came on consecutive cycles");
+    if (short_windows != 0)
+      fail($sformatf("%0d of %0d windows below the specification's 2000 commands in 1000 cycles, lowest %0d",
+                     short_windows, TOP_UP_WINDOWS, lowest));
+  endtask
+
+  task automatic run_throughput(input logic conflict, input logic top_ups, input logic last);
     logic [63:0] active;
     longint rate;
     rr_node_id = conflict ? 2'd3 : 2'd1;
-    watchdog_cycles = 20000;
+    watchdog_cycles = core_cycle + (top_ups ? 60000 : 20000);
     fabric_latency_min = 20;
     fabric_latency_max = 20;
     fabric_arready_percent = 100;
@@ -2224,30 +2328,41 @@ module linen_cfe_tb;
       bitmap_write(1'b0, 8, active);
       bitmap_write(1'b1, 0, active);
       bitmap_write(1'b1, 4, active);
+    end else if (top_ups) begin
+      bitmap_write(1'b0, TOP_UP_STREAM_EVEN, active);
+      bitmap_write(1'b0, TOP_UP_STREAM_ODD, active);
+      bitmap_write(1'b1, TOP_UP_DOMAIN_EVEN, active);
+      bitmap_write(1'b1, TOP_UP_DOMAIN_ODD, active);
     end else begin
       for (int s = 0; s < 8; s++)
         bitmap_write(1'b0, s, active);
       for (int d = 0; d < 4; d++)
         bitmap_write(1'b1, d, active);
     end
-    feeder_on = 1'b1;
-    for (int i = 0; i < 16; i++)
-      setup_guest(throughput_guest(i), 8);
-    wait_core(400);
-    for (int i = 0; i < 16; i++)
-      if (int'(g_tail[throughput_guest(i)] - g_next[throughput_guest(i)]) < 64)
-        fail($sformatf("guest %0d has too few commands pending at the start of the window", throughput_guest(i)));
-    leave_count_window = 0;
-    counting = 1'b1;
-    wait_core(1000);
-    counting = 1'b0;
-    rate = leave_count_window;
-    if (conflict)
-      $display("FIGURE conflict_cmds_per_kcycle %0d", rate);
-    else
-      $display("FIGURE peak_cmds_per_kcycle %0d", rate);
-    if (rate < (conflict ? 1000 : 2000))
-      fail($sformatf("%0d commands in 1000 cycles, below the specification's %0d", rate, conflict ? 1000 : 2000));
+    if (top_ups) begin
+      for (int i = 0; i < 16; i++)
+        setup_guest(throughput_guest(i), 10);
+      top_up_windows();
+    end else begin
+      feeder_on = 1'b1;
+      for (int i = 0; i < 16; i++)
+        setup_guest(throughput_guest(i), 8);
+      wait_core(400);
+      for (int i = 0; i < 16; i++)
+        if (int'(g_tail[throughput_guest(i)] - g_next[throughput_guest(i)]) < 64)
+          fail($sformatf("guest %0d has too few commands pending at the start of the window", throughput_guest(i)));
+      leave_count_window = 0;
+      counting = 1'b1;
+      wait_core(1000);
+      counting = 1'b0;
+      rate = leave_count_window;
+      if (conflict)
+        $display("FIGURE conflict_cmds_per_kcycle %0d", rate);
+      else
+        $display("FIGURE peak_cmds_per_kcycle %0d", rate);
+      if (rate < (conflict ? 1000 : 2000))
+        fail($sformatf("%0d commands in 1000 cycles, below the specification's %0d", rate, conflict ? 1000 : 2000));
+    end
     if (conflict) begin
       bank_writes(active, active);
       grouped_writes(active);
@@ -2256,7 +2371,8 @@ module linen_cfe_tb;
     drain(5000);
     audit_guests(active);
     check_node_status(1'b1);
-    finish_pass();
+    if (last)
+      finish_pass();
   endtask
 
   // TRAPS
@@ -2741,15 +2857,18 @@ module linen_cfe_tb;
   localparam int HIGH_STREAM = 1500;   // stream bank 4, and bank 5 for the row that lacks guest 63
   localparam int HIGH_DOMAIN = 700;    // domain bank 0, and bank 1 for the row that lacks guest 63
 
-  task automatic post_on(input int g, input int count, input int stream, input int domain);
+  // A second stream and domain, when given, go to the commands at odd ring
+  // indices.
+  task automatic post_on(input int g, input int count, input int stream, input int domain,
+                         input int odd_stream = -1, input int odd_domain = -1);
     logic [127:0] command;
     logic [14:0]  index;
     for (int k = 0; k < count; k++) begin
       index = g_posted[g] + 15'(k);
       command = '0;
       command[7:0] = 8'(1 + int'(index) % 6);
-      command[26:16] = 11'(stream);
-      command[41:32] = 10'(domain);
+      command[26:16] = 11'((index[0] && odd_stream >= 0) ? odd_stream : stream);
+      command[41:32] = 10'((index[0] && odd_domain >= 0) ? odd_domain : domain);
       command[127:64] = {g_generation[g], 2'b00, 6'(g), 1'b0, index, $urandom};
       store_command(g, index, command);
       u_fabric.set_poison(entry_address(g, index), 2'b00);
@@ -3611,12 +3730,15 @@ module linen_cfe_tb;
 
   // Core cycles from the node taking an own request to its response at the
   // ring output, the span over which the reset runs step a reset.
-  task automatic crossing_length(input logic [15:0] address, input logic [63:0] data, output int cycles);
+  task automatic crossing_length(input logic [15:0] address, input logic [63:0] data, output int cycles,
+                                 input logic [3:0] op = OP_WRITE);
     int          ticket;
     longint      taken_cycle;
     logic [87:0] packet;
     logic        delivered;
-    ticket = u_ring.queue_request({OP_WRITE, 2'b00, rr_node_id, address, data});
+    string       access;
+    access = (op == OP_WRITE) ? "write to" : "read of";
+    ticket = u_ring.queue_request({op, 2'b00, rr_node_id, address, data});
     while (u_ring.own_in_flight() == 0)
       @(posedge core_clk);
     taken_cycle = core_cycle;
@@ -3625,8 +3747,8 @@ module linen_cfe_tb;
     cycles = int'(core_cycle - taken_cycle);
     u_ring.collect(ticket, packet, delivered);
     if (!delivered || packet[83:82] != STATUS_OK)
-      fail($sformatf("ring write to %h answered %h", address, packet));
-    note($sformatf("a ring write to %h is answered %0d core cycles after the node takes it", address, cycles));
+      fail($sformatf("ring %s %h answered %h", access, address, packet));
+    note($sformatf("a ring %s %h is answered %0d core cycles after the node takes it", access, address, cycles));
   endtask
 
   task automatic run_reset_core();
@@ -3636,7 +3758,7 @@ module linen_cfe_tb;
     logic         delivered;
     int           crossing;
     rr_node_id = 2'd2;
-    watchdog_cycles = 100000;
+    watchdog_cycles = 180000;
     auto_handle = 1'b0;
     start(100.0);
     active = guest_spread(3, 5);
@@ -3674,6 +3796,10 @@ module linen_cfe_tb;
       if (!delivered || status != STATUS_OK || word != 64'(NUM_GUESTS))
         fail($sformatf("NODE_INFO after a core reset at offset %0d answered %0d %h", offset, status, word));
     end
+    check_node_status(1'b1);
+
+    // core reset stepped across the crossing of a read's answer
+    response_steps();
     check_node_status(1'b1);
     finish_pass();
   endtask
@@ -3746,6 +3872,119 @@ module linen_cfe_tb;
     drain(3000);
     check_node_status(1'b1);
     finish_pass();
+  endtask
+
+`ifdef CFE_LATENCY_PROBE
+  // RESPONSE CROSSING
+  // The node may load the held response word in any rr_clk cycle from the
+  // toggle's edge at its synchroniser input until it takes that edge, so the
+  // word must not move in that time. Each core edge is read at the falling
+  // edge after it, and the node's take at the rr_clk edge itself, on the
+  // values from before that edge.
+  logic        response_primed;
+  logic        response_open;
+  logic        response_toggle_last;
+  logic [65:0] response_word;
+  longint      response_flip_cycle;
+  int          response_edges;
+
+  initial begin
+    response_primed = 1'b0;
+    response_open = 1'b0;
+    response_edges = 0;
+  end
+
+  always @(negedge core_clk) begin
+    logic        toggle;
+    logic [65:0] word;
+    toggle = `CFE_CORE.u_regring.u_node.response_toggle;
+    word = `CFE_CORE.u_regring.u_node.response_hold;
+    if (response_open)
+      response_hold_steady: assert (word == response_word)
+        else $error("held response went from %h to %h at core cycle %0d, %0d cycles after its toggle edge, before the node took the edge",
+                    response_word, word, core_cycle, core_cycle - response_flip_cycle);
+    if (response_primed && toggle != response_toggle_last) begin
+      response_open = 1'b1;
+      response_word = word;
+      response_flip_cycle = core_cycle;
+    end
+    response_toggle_last = toggle;
+    response_primed = 1'b1;
+  end
+
+  always @(posedge rr_clk) begin
+    if (response_open && `CFE_CORE.u_regring.u_node.response_toggle_sync != `CFE_CORE.u_regring.u_node.response_seen) begin
+      response_open = 1'b0;
+      if (`CFE_CORE.u_regring.u_node.response_arrived)
+        response_edges++;
+    end
+  end
+
+`endif
+
+  // A core reset stepped over each core cycle of the crossing of a RING_BASE
+  // read, from the node taking the request to the response at rr_out, which
+  // covers the engine's answer and the node's load of it. Each answer must be
+  // ERROR with zero data or the register's word with OK.
+  task automatic response_steps();
+    logic [47:0] base;
+    logic [63:0] expected;
+    logic [63:0] word;
+    logic [15:0] address;
+    int          crossing;
+    int          answers;
+    int          answers_ok;
+    int          answers_error;
+    start(100.0);
+    address = 16'h1000 + 16'(4 * 5);
+    base = make_base(5, 5);
+    expected = {12'd0, 4'd5, base};
+    write_base(5, 5, base);
+    ring_read(address, word);
+    if (word != expected)
+      fail($sformatf("RING_BASE %h of guest 5, expected %h", word, expected));
+    crossing_length(address, '0, crossing, OP_READ);
+
+    answers = 0;
+    answers_ok = 0;
+    answers_error = 0;
+    for (int offset = 0; offset <= crossing; offset++) begin
+      fork
+        begin
+          logic [1:0]  step_status;
+          logic [63:0] step_word;
+          logic        step_delivered;
+          u_ring.access(OP_READ, address, '0, step_status, step_word, step_delivered);
+          if (!step_delivered)
+            fail($sformatf("RING_BASE read across a core reset at offset %0d lost", offset));
+          if (step_status == STATUS_OK && step_word == expected)
+            answers_ok++;
+          else if (step_status == STATUS_ERROR && step_word == 64'd0)
+            answers_error++;
+          else
+            fail($sformatf("RING_BASE read across a core reset at offset %0d answered status %0d with %h, expected ERROR with zero or OK with %h",
+                           offset, step_status, step_word, expected));
+          answers++;
+        end
+      join_none
+      while (u_ring.own_in_flight() == 0)
+        @(posedge core_clk);
+      wait_core(offset);
+      core_reset(80.0);
+      while (answers <= offset)
+        @(posedge rr_clk);
+      bring_up();
+      write_base(5, 5, base);
+    end
+    note($sformatf("core reset at each of %0d core cycles of a read crossing: %0d answered OK, %0d ERROR",
+                   crossing + 1, answers_ok, answers_error));
+    if (answers_ok == 0 || answers_error == 0)
+      fail("the stepped resets did not span the answer of the read");
+`ifdef CFE_LATENCY_PROBE
+    if (response_edges == 0)
+      fail("the held response check saw the node take no answer");
+    note($sformatf("held response word steady up to the node's load of each of %0d answers", response_edges));
+`endif
   endtask
 
 `ifdef CFE_LATENCY_PROBE
@@ -4146,8 +4385,8 @@ module linen_cfe_tb;
   end
 
   initial begin #0.2; if (test_name == "workload") run_workload(); end
-  initial begin #0.2; if (test_name == "peak") run_throughput(1'b0); end
-  initial begin #0.2; if (test_name == "conflict") run_throughput(1'b1); end
+  initial begin #0.2; if (test_name == "peak") begin run_throughput(1'b0, 1'b0, 1'b0); run_throughput(1'b0, 1'b1, 1'b1); end end
+  initial begin #0.2; if (test_name == "conflict") run_throughput(1'b1, 1'b0, 1'b1); end
   initial begin #0.2; if (test_name == "traps") run_traps(); end
   initial begin #0.2; if (test_name == "pointers") run_pointers(); end
   initial begin #0.2; if (test_name == "ring") run_ring(); end

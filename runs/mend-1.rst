@@ -1,0 +1,101 @@
+Run mend-1: two RTL defects, their bench tests and the new layout
+==================================================================
+
+Two defects were found in the RTL that release 1.0 and the derivative were
+laid out from. Both are mended at their cause in commit 780026c, each has a
+bench check that fails on the RTL before it, and the mended RTL is laid out
+again from synthesis in the base, whose routed database the faster
+revision's rounds then start from.
+
+Dispatch held out by a doorbell
+-------------------------------
+
+``kill`` in ``cfe_guest`` holds a guest out of both picks while its doorbell
+is in stages 2 and 3. For the fetch pick this is meant: the tail decides
+what it may take. Dispatch takes only filled slots, which an accepted
+doorbell leaves alone, yet the same ``kill`` cleared ``dispatch_blocked_q``.
+With 16 busy guests at two commands a cycle, the dispatch pick sometimes had
+only the doorbell's guest eligible, granted nobody, and the output lost a
+cycle that a pick of one guest and two commands never makes up.
+
+The peak run now goes on, after its window with the bench feeder, with the
+same 16 guests on rings of 1,024 entries: each pair reads stream 0x000 and
+domain 0x000, then stream 0x7FF and domain 0x3FF (different banks), the
+fabric answers in 20 cycles, and every 16 cycles each guest with fewer than
+200 commands pending writes 128 more and rings its doorbell. One tick in
+each window is 17 cycles long, so the doorbell bursts meet the pick at all
+16 phases within 16 windows. After 3,000 cycles it counts 40 windows of
+1,000 cycles, and every window must hold 2,000 commands. Before the mend
+(the bench at 780026c with the RTL of 5878ff6)::
+
+  BENCH FAIL peak at core cycle 56977 (52761165): 2 of 40 windows below the
+  specification's 2000 commands in 1000 cycles, lowest 1998
+
+The mend gives dispatch its own ``dispatch_kill``, whose doorbell term is an
+out-of-range doorbell in stage 3 (``tail_reject_hit``). The fetch pick keeps
+``kill``. The other hold-outs were read for the same fault: a command trap
+and a control request of the guest change what both picks may take, and a
+waiting control request holds every guest out of dispatch because it shares
+the pointer buses with the write-back, so they stay. After the mend every
+window holds 2,000 commands, at 48 and at 64 guests.
+
+The run depends on the phase step: with every tick 16 cycles long it passed
+on the old RTL for each of 16 seeds tried, and with the step only two of
+the 40 windows lost a cycle. A change of the fetch or dispatch timing could
+move the bubble out of every phase unseen.
+
+Response word changed by a core reset
+-------------------------------------
+
+A core reset set ``response_hold`` to {ERROR, 0} and ``response_toggle`` to
+zero two core cycles after the pin, while the ring node sees the core reset
+two rr_clk cycles after it and may be loading the word when the toggle's
+last edge has just passed its synchroniser. The word's bits then reach the
+node's flops up to a core period apart. RTL simulation moves all bits at one
+instant, so no run showed it at the ports.
+
+The bench (in the ``make sim`` build only, since it looks inside the design)
+now checks at every edge of either clock that the held word does not change
+between a toggle change at the node's synchroniser input and the rr_clk
+edge where the node takes that change. reset_core also steps an 80 ns core
+reset over each of the 66 core cycles of a RING_BASE read's crossing and
+requires every answer to be ERROR with zero data or OK with the base. Before
+the mend the check failed in reset_core and reset_steps::
+
+  %Error: linen_cfe_tb.sv:3904: Assertion failed in
+  linen_cfe_tb.unnamedblk118.response_hold_steady: held response went from
+  00000000000000000 to 10000000000000000 at core cycle 28472, 1 cycles after
+  its toggle edge, before the node took the edge
+
+The mend keeps the word and the toggle through a core reset, loads the word
+only at the edge where the toggle flips, and sets the toggle to zero only
+while the node itself is in reset, seen on core_clk through a new
+synchroniser of the node's reset. A request that the core had not answered
+is answered ERROR by the node's abort path. The other crossing words were
+read for the same fault: a ring reset returns the request toggle to zero
+only after the core has seen that reset, and the request word and
+``core_ready`` change at no reset that the far side can sample. After the
+mend the sweep answered 50 reads OK and 16 ERROR, and the check held.
+
+In sign-off's bench, which cannot look inside the design, the sweep only
+checks the answers at the ports, and those were legal before the mend too.
+
+Bench runs
+----------
+
+The two checks are folded into the peak and reset_core runs, since the
+sign-off command takes twelve runs at most. ``make sim`` at 48 guests
+(wall seconds, shared machine):
+
+=============  ==================  ==================
+run            RTL of 5878ff6      RTL of 780026c
+=============  ==================  ==================
+peak           FAIL, 5.2           pass, 5.0
+reset_core     FAIL, 2.1           pass, 10.2
+reset_steps    FAIL, 1.3           pass, 3.2
+other nine     pass                pass
+all twelve     36.6                47.6
+=============  ==================  ==================
+
+The twelve runs take 47.6 s together, over the 40 s that the sign-off
+command asks for (42.8 s before these checks).
