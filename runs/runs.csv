@@ -42,3 +42,6 @@ g64-3 final,7e19ed3,final of linen_cfe_g64 after the detailed route and the ECO 
 g64-4 K,77133ce (stage changed in a scratch copy),global route of linen_cfe_g64 with the output queue's storage held at the east edge through placement; stopped in the first route's rip-up round 19 after 34 minutes; figures from the repair stage (setup after its setup repair; hold after its hold repair),6.6,0.0,-8.4,not reached,not run,not recorded
 g64-4 L,8fe6dc5,global route of linen_cfe_g64 with every route resistance aware (from the repaired database of J); figures after the second repair and its incremental route,-0.0,0.0,12.4,0,not run,not recorded
 release-2 g64 swaps,8fe6dc5,linen_cfe_g64 in the release 1.1 run (in progress): detailed route at 6 threads (86 minutes; peak 46.0 GB) and 70 threshold swaps; figures from the swap stage's extraction (hold at FF),3.8,0.0,3.8,0,0 (router),not recorded
+mend-1 place,d80fa2b,placement of linen_cfe from the mended RTL of 780026c (estimate at 925.9 ps; 69250 cells synthesized),-1.7,-3.2,21.9,not run,not run,not recorded
+mend-1 groute,d80fa2b,global route stage of linen_cfe (mended RTL): slew; setup and hold repair; incremental route (hold at FF),-9.4,-15.1,1.4,0,not run,not recorded
+mend-1 route,d80fa2b,detailed route of linen_cfe (mended RTL) at 8 threads (2 h 32 min; peak 39.5 GB); figures from the ECO stage's extraction before its swaps (hold at SS; FF +3.9),1.6,0.0,3.0,0,0 (router),not recorded

@@ -2,9 +2,9 @@
 
 Linen-CFE is the guest command fetch and validation front end of a server IOMMU. Each of 48 guests owns a command ring in memory. A doorbell marks a guest pending, a round robin picks one guest a cycle, and the fetch engine reads its ring over a 256-bit AXI4 read master into eight two-port command buffers. Two decode lanes check each command's opcode and reserved fields and look its stream and domain up in twelve ownership bitmap banks. Legal commands leave in guest order on a two-wide output to the command processor, and an illegal one goes to a trap log and a trap port, and stops only its own guest. The hypervisor sets up rings and bitmaps over a daisy-chained register ring on its own 100 MHz clock.
 
-The block is built flat in ASAP7 as `linen_cfe`, with 22 SRAM macros, in two revisions. The base revision runs core_clk at 1.08 GHz (925.9 ps). The faster revision, `linen_cfe_fast`, runs core_clk at 1.125 GHz (888.9 ps) and is made by four timing ECO rounds on the base's routed database (run fast-1), with the same RTL, pins, macros and clock tree, and 283 of the base's 84,918 cells touched (0.33%). Both are signed off: release 1.0 rebuilt both from a clean checkout of commit d646ccf, and sign-off run R1 on that rebuild says SIGNOFF PASS for each revision (run release-1). The RTL was frozen at commit 4e716e7, and one change followed at f85d1da (the guest status select in two register stages). The outline is a fixed 285.66 x 191.16 um die, as the specification derives it under Floorplan.
+The block is built flat in ASAP7 as `linen_cfe`, with 22 SRAM macros, in two revisions. The base revision runs core_clk at 1.08 GHz (925.9 ps). The faster revision, `linen_cfe_fast`, runs core_clk at 1.125 GHz (888.9 ps) and is made by timing ECO rounds on the base's routed database, with the same RTL, pins, macros and clock tree. The outline is a fixed 285.66 x 191.16 um die, as the specification derives it under Floorplan. Release 1.0 (commit d646ccf, run release-1) signed off both revisions of the RTL as it then stood: sign-off run R1 says SIGNOFF PASS for each. Commit 780026c then mended two defects of that RTL (run mend-1): an accepted doorbell held its guest out of the dispatch pick, so the peak rate could fall to 1,998 commands a kcycle while guests topped up their rings, and a core reset changed the register ring's held response word while the ring node could be loading it. **The mended RTL is being laid out again and is not signed off yet in any level:** the base has been rebuilt from synthesis through its ECO route on this machine (run mend-1), and its sign-off run, the faster revision's rounds on the new base and the derivative's new pass had not ended when this README was written. Release 1.0 at d646ccf stays the signed-off hand-off of the unmended RTL, with both defects.
 
-A third level, `linen_cfe_g64`, is the same RTL with all 64 guests, behind a top of its own, in its own 295.38 x 197.64 um outline at the base clock. It is built from a patched copy of the sources (`make g64-src`), so no file of the released levels changes, and CI holds the 48-guest netlist and placed DEF to release 1.0's checksums. The derivative has had three passes: the first (run g64-1, sign-off run G1), a second that stopped at global route (run g64-2), and a third that reached its final views through the ECO stages (run g64-3, sign-off run G2). A fourth run (g64-4) made every route of the derivative's global route stage resistance aware (commit 8fe6dc5), which took the stage's end on the routes' estimate from -163.4 ps to -0.0 ps at SS, with hold at FF +12.4 ps, a register spread of 40.9 ps and no overflow (runs/g64-4.rst). In the release 1.1 run (run release-2, in progress) the derivative's detailed route ended with no violation and its threshold swaps with setup at SS +3.8 ps on the extraction, in the flow's view; no sign-off run of this pass has ended yet. It is not signed off. **Main is therefore not signed off as a whole, only because of `linen_cfe_g64`; release 1.0 at commit d646ccf stays the signed-off hand-off of the two 48-guest revisions.**
+A third level, `linen_cfe_g64`, is the same RTL with all 64 guests, behind a top of its own, in its own 295.38 x 197.64 um outline at the base clock. It is built from a patched copy of the sources (`make g64-src`), so no file of the 48-guest levels changes for it. Its passes so far were all made from the unmended RTL: the third (run g64-3, sign-off run G2 at 7e19ed3) gives the table's column; a fourth made every route of its global route stage resistance aware (run g64-4, commit 8fe6dc5), and in run release-2 that pass reached its final views with setup at SS +4.3 ps in the flow's view, and its sign-off run G3 ended SIGNOFF FAIL only on pending rows with nothing left under them; that run's figures were not committed and its build is gone (runs/release-2.rst). It is not signed off. On the mended RTL it has been placed and globally routed on this machine. CI holds the 48-guest netlist and placed DEF to the checksums of the mended RTL's build (signoff/linen_cfe.release.sha256).
 
 ![linen_cfe, run backend-12 after its second ECO round: guest state orange, retire blue, lookup red, command buffers green, fetch light blue, register ring olive, trap violet, dispatch yellow; macros white, keep-out dark red](doc/layout_routed.png)
 
@@ -12,9 +12,9 @@ The picture is the base's final database (run backend-12 after its second ECO ro
 
 ## Targets and results
 
-The 64-guest column comes from sign-off run **G2**, `make g64-signoff SIGNOFF_ARGS=--record` at commit 7e19ed3 on the third pass of `linen_cfe_g64` (run g64-3: global route stage of attempt J, detailed route, ECO stages and final stage in the project's build folder): **SIGNOFF FAIL**, 23 groups passed, failed slack, grid, ir, clocks and electrical. Clocks and electrical failed only on pending rows with nothing left under them, which are now removed. The misses that remain are listed in signoff/pending with their figures and causes (bold in the table). `make g64-signoff`'s own checks passed: the latency check, check_cells, check_clock and scan_flush. The other two columns are release 1.0's.
+**Every column below was measured on the RTL before commit 780026c**, so none of them is a sign-off of main. The 64-guest column comes from sign-off run **G2**, `make g64-signoff SIGNOFF_ARGS=--record` at commit 7e19ed3 on the third pass of `linen_cfe_g64` (run g64-3: global route stage of attempt J, detailed route, ECO stages and final stage in the project's build folder): **SIGNOFF FAIL**, 23 groups passed, failed slack, grid, ir, clocks and electrical. Clocks and electrical failed only on pending rows with nothing left under them, which are now removed. The misses that remain are listed in signoff/pending with their figures and causes (bold in the table). `make g64-signoff`'s own checks passed: the latency check, check_cells, check_clock and scan_flush. The other two columns are release 1.0's.
 
-The figures of both revisions come from sign-off run **R1**, `make -j2 signoff-base signoff-fast SIGNOFF_ARGS=--record` at commit d646ccf, on a clean checkout whose build folder began empty (run release-1): **SIGNOFF PASS** for `linen_cfe` (27 groups passed) and for `linen_cfe_fast` (28 groups passed). The rebuild wrote every database and view byte for byte as the incremental builds had (GDS and SPEF but for their dates), so R1 judged the same layouts as the earlier sign-off runs S6 (base, at commit d073efd) and F2 (fast, at commit d50cbd7), and its layout and timing figures equal theirs; the bench changes made after S6 and F2 moved only the base's branch coverage (98.2% to 98.4%) and the faster revision's control mutants (19 to 20 of 20). Sign-off run names (S1 to S6, F1, F2, R1, R2) are not the case names of the design review. runs/signoff.csv holds R1's figures, runs/release-1.rst its report lines, and runs/backend-12.rst and runs/fast-1.rst the builds and rounds. SRAM timing rests on typical-only Liberty with a 10% derate, so every timing figure that touches an SRAM is an estimate.
+The figures of both 48-guest revisions come from sign-off run **R1** (release 1.0), `make -j2 signoff-base signoff-fast SIGNOFF_ARGS=--record` at commit d646ccf, on a clean checkout whose build folder began empty (run release-1): **SIGNOFF PASS** for `linen_cfe` (27 groups passed) and for `linen_cfe_fast` (28 groups passed). The rebuild wrote every database and view byte for byte as the incremental builds had (GDS and SPEF but for their dates), so R1 judged the same layouts as the earlier sign-off runs S6 (base, at commit d073efd) and F2 (fast, at commit d50cbd7), and its layout and timing figures equal theirs; the bench changes made after S6 and F2 moved only the base's branch coverage (98.2% to 98.4%) and the faster revision's control mutants (19 to 20 of 20). Sign-off run names (S1 to S6, F1, F2, R1, R2) are not the case names of the design review. runs/signoff.csv holds R1's figures, runs/release-1.rst its report lines, and runs/backend-12.rst and runs/fast-1.rst the builds and rounds. SRAM timing rests on typical-only Liberty with a 10% derate, so every timing figure that touches an SRAM is an estimate.
 
 | target | limit | base, 925.9 ps (R1) | fast, 888.9 ps (R1) | 64 guests, 925.9 ps (G2, third pass) |
 |---|---|---|---|---|
@@ -46,7 +46,7 @@ The guest count was set to 48, the lowest the specification allows, because the 
 
 ## Release
 
-**Version 1.0** is commit **d646ccf**: every figure in the table above comes from it (run release-1, runs/release-1.rst).
+**Version 1.0** is commit **d646ccf**: the two 48-guest columns of the table above come from it (run release-1, runs/release-1.rst). It holds the two RTL defects that commit 780026c mends. Release 1.1 (run release-2, at 8fe6dc5) was never finished and will not be, since the RTL has changed; the next release is to be made from the mended RTL.
 
 - A clean checkout of d646ccf with an empty build folder ran `make signoff SIGNOFF_ARGS="--record --release"`. make rebuilt both revisions from synthesis to their final views in 195 minutes at 8 threads, the base's two ECO rounds and the faster revision's four rounds included. Every database, netlist and DEF came out byte for byte as in the incremental builds that S6 and F2 had judged; the GDS and SPEF files differ only in their date stamps.
 - When make reached its sign-off part, a script stopped it and ran both revisions' parts side by side, as `make -j2 signoff-base signoff-fast` with the same arguments. The project's own checks passed in both parts, and the command stopped both on `SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own`: it takes `--record` and `--release` only in separate runs.
@@ -57,10 +57,12 @@ The guest count was set to 48, the lowest the specification allows, because the 
 
 ## What is closed and what is open
 
-Closed: the specification and interface (doc/), the design review table, both Murphi models (`make model`), the full RTL with all 22 macros, the fixed outline, the testbench with its runs and the buffer-to-pin latency measurement, the mutant and coverage bars, the four-state run, lint, both revisions' sign-off on a clean rebuild (R1, every group; earlier S6 and F2 on the incremental builds), the faster revision's ECO rounds (run fast-1, each round proved equivalent and within its frozen keeps), release 1.0 (R2), the reset cases in scan mode (`reset_both`), the random-start resets over forty seeds (`make reset-sweep`, runs/reset-1.rst), the hand-off views of both revisions (`make handoff`, doc/integration.rst) and the derivative's hand-off target (`make handoff-g64`, tried on its first pass's views, run g64-2), and for `linen_cfe_g64` its top and configuration, the outline derived at its first synthesis, the bench at 64 guests (G1 and G2: bench, gatesim 24 of 24, coverage 99.6% / 99.0%, mutants 30 of 30 and 20 of 20), the derivative's hold, slew and port register bound (G2), the trap queue filled by all 64 guests, the random-start sweep at both counts, and CI's check that the 48-guest netlist and placed DEF stay as release 1.0 built them (seen to fail on a netlist synthesized with one changed RTL parameter, run g64-1).
+Closed: the specification and interface (doc/), the design review table, both Murphi models (`make model`), the full RTL with all 22 macros, the fixed outline, the testbench with its runs and the buffer-to-pin latency measurement, the mutant and coverage bars, the four-state run, lint, both revisions' sign-off on a clean rebuild (R1, every group; earlier S6 and F2 on the incremental builds), the faster revision's ECO rounds (run fast-1, each round proved equivalent and within its frozen keeps), release 1.0 (R2), the reset cases in scan mode (`reset_both`), the random-start resets over forty seeds (`make reset-sweep`, runs/reset-1.rst), the hand-off views of both revisions (`make handoff`, doc/integration.rst) and the derivative's hand-off target (`make handoff-g64`, tried on its first pass's views, run g64-2), and for `linen_cfe_g64` its top and configuration, the outline derived at its first synthesis, the bench at 64 guests (G1 and G2: bench, gatesim 24 of 24, coverage 99.6% / 99.0%, mutants 30 of 30 and 20 of 20), the derivative's hold, slew and port register bound (G2), the trap queue filled by all 64 guests, the random-start sweep at both counts, and CI's check that the 48-guest netlist and placed DEF keep their recorded checksums (seen to fail on a netlist synthesized with one changed RTL parameter, run g64-1, and on the mended RTL's build against release 1.0's record, run mend-1), the two RTL mends of commit 780026c with their bench checks (the peak run's 40 windows under doorbell top-ups and reset_core's core reset stepped across a read's answer, each failing on the RTL before it; run mend-1), and the interface and specification corrections that followed them.
 
 Open:
-- Release 1.1 is not made. Its run (run release-2: `make signoff SIGNOFF_ARGS=--record`, then `make release` and `make handoff`) was started at commit 8fe6dc5 at 01:51 UTC in a clean clone beside the checkout, with an empty build folder; a first start at 77133ce was stopped after 97 minutes, before any detailed route had ended, when attempt L of run g64-4 changed the derivative's global route stage. At 05:51 UTC the base had passed its ECO route with every database so far byte for byte as release 1.0's (placement, tree, repair, detailed route, ECO stage and ECO route), the faster revision had not started, and the derivative had passed its detailed route (0 violations) and threshold swaps: setup at SS +3.8 ps on the extraction in the flow's view (-20.4 ps before 70 swaps; G2's pass: -140.4 ps before its swaps), hold +16.4 / +3.8 ps at SS / FF, the `cmd_ready` path at +10.8 ps. No sign-off run of it has ended; a session stop ends the run, and it is resumed by make in the same build folder at the same commit (runs/release-2.rst).
+- The mended RTL (780026c) is signed off in no level. Run mend-1 rebuilt the base from synthesis on this machine: the placed database's estimate read -1.7 ps at SS (925.9 ps), the global route stage -9.4 ps with hold at FF +1.4 ps, the detailed route ended with 0 violations (about 2 h 40 min at 8 threads, slowed by other work on the machine for its first hour), and its extraction read +1.6 ps at SS before the ECO stage's swaps (+3.7 ps after them, hold +9.6 / +6.4 ps at SS / FF on the estimate). Its ECO route, final views and sign-off run, the faster revision's rounds and sign-off, and the derivative's detailed route, ECO stages and sign-off had not ended when this README was written (runs/mend-1.rst). The peak and one-bank rates, the 6 and 8 cycles from buffer read to pins, the 9 cycles from doorbell to read on an idle block and the status read are unchanged in `make sim` on the mended RTL.
+- The bench's twelve runs now take about 48 s together in `make sim` (43 s before the two checks), over the 40 s that the sign-off command asks for. The peak run's check rests on a phase step that makes the doorbell bursts meet the pick at every phase, and only two of its 40 windows lost a cycle before the mend. The held-response check runs only in the `make sim` build, since sign-off's bench cannot look inside the design, so sign-off's reset_core run checks the answers at the ports alone, which were legal before the mend too.
+- The faster revision's round 3 (eco/fast_3_swap.tcl, one flop swap chosen on release 1.0's routes) was chosen for paths of the old layout; whether the new base still needs it is judged when its rounds reach it.
 - `linen_cfe_g64` is not signed off. Its third pass (run g64-3, sign-off run G2) misses setup at SS by 110.4 ps on 286 endpoints and at TT by 11.7 ps on 5, and its grid and IR groups fail on 247 clock delay cells whose supply pins are on no net. Hold at every corner, slew, capacitance, the port register bound, DRC, LVS, the rtl group and the function groups pass. The first pass (G1) had missed setup by 92.2 ps, hold at FF by 21.2 ps, slew on 185 pins and the port register bound by 33 ps. Release 1.1 is not made.
 - The delay cells that the global route stage adds to balance the clock were made in the database with no `global_connect` after them, so G2's grid check found their 494 supply pins on no net and the IR run could not count their current. LVS passed, since their supply pins abut the rails. The stage now connects them, and the database has not been built again with it, so the derivative's IR drop on this pass is not measured.
 - The derivative's clock: top-tree nets detour in the guest band, whose horizontal layers are nearly full, up to 5.2 times their half-perimeter, and every whole route gives other detours (spreads of 126.4 to 158.8 ps on the estimate). The global route stage now balances the branches on its last whole route (126.4 to 37.5 ps in run g64-3's attempt J) and routes only incrementally after that. On G2's routed wires the spread is 70.0 ps at SS (G1: 128.4 ps), over the plan's 60 ps, and the worst port register is 38.9 ps from the mean, within the 46.3 ps bound.
@@ -76,7 +78,7 @@ Open:
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls after checking its tools. It runs sign-off's function checks of `linen_cfe` (lock, design, bench, mutants, coverage) and of `linen_cfe_g64` (lock, design, bench; its mutants and coverage run in `make g64-function`), the flows of both levels through placement side by side with their floorplan and scan checks and `signoff run --early`, the comparison of the 48-guest netlist and placed DEF with release 1.0's checksums (signoff/linen_cfe.release.sha256, written by `scripts/release_sums.py --write`), the reference model's tests, the ECO budget script's self-test, the four-state run, the buffer-to-pin latency check and lint, and ends with a pass and fail tally. On a clean clone with an empty HOME it took 13 minutes at d63f2ff (6 passed, 0 failed), 17 minutes at d50cbd7 (7 passed, 0 failed) while a sign-off run shared the machine, 13 minutes at 023ac5a (7 passed, 0 failed), 15 minutes at 709353e, the release's records on top of d646ccf (7 passed, 0 failed), 21 minutes at 9b44a00 with both levels' steps (10 passed, 0 failed) while sign-off run G1 shared the machine, 19 minutes at b45818e (10 passed, 0 failed) while a sign-off check of the derivative shared it, 13 minutes at 7e19ed3 (10 passed, 0 failed) while sign-off run G2 shared the machine, and 12 minutes at 563934d (10 passed, 0 failed).
+The test command is `make ci`, which `.ci/run` calls after checking its tools. It runs sign-off's function checks of `linen_cfe` (lock, design, bench, mutants, coverage) and of `linen_cfe_g64` (lock, design, bench; its mutants and coverage run in `make g64-function`), the flows of both levels through placement side by side with their floorplan and scan checks and `signoff run --early`, the comparison of the 48-guest netlist and placed DEF with their recorded checksums (signoff/linen_cfe.release.sha256, written by `scripts/release_sums.py --write` from the mended RTL's build at commit d80fa2b), the reference model's tests, the ECO budget script's self-test, the four-state run, the buffer-to-pin latency check and lint, and ends with a pass and fail tally. On a clean clone with an empty HOME it took 13 minutes at d63f2ff (6 passed, 0 failed), 17 minutes at d50cbd7 (7 passed, 0 failed) while a sign-off run shared the machine, 13 minutes at 023ac5a (7 passed, 0 failed), 15 minutes at 709353e, the release's records on top of d646ccf (7 passed, 0 failed), 21 minutes at 9b44a00 with both levels' steps (10 passed, 0 failed) while sign-off run G1 shared the machine, 19 minutes at b45818e (10 passed, 0 failed) while a sign-off check of the derivative shared it, 13 minutes at 7e19ed3 (10 passed, 0 failed) while sign-off run G2 shared the machine, and 12 minutes at 563934d (10 passed, 0 failed).
 
 | target | what it does |
 |---|---|
