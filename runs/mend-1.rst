@@ -99,3 +99,46 @@ all twelve     36.6                47.6
 
 The twelve runs take 47.6 s together, over the 40 s that the sign-off
 command asks for (42.8 s before these checks).
+
+The sign-off command's own bench (``signoff run signoff/linen_cfe.toml
+--only lock,design,bench``, without the ``make sim`` probe) passed its 16
+items with the twelve runs on the mended RTL, in 1,305 s while a detailed
+route and two bench builds shared the machine. At 64 guests the folded
+runs were run only there and in the unfolded form before the fold (peak
+top-ups and the response sweep failing on the old RTL and passing on the
+new, with the probe); ``make sim SIM_DESIGN=design_g64.json`` has not been
+run on the folded bench.
+
+Layout of the base
+------------------
+
+The base is built again from synthesis with the flow unchanged, on a
+machine whose build folder began empty, at 8 threads (commit d80fa2b for
+the placed views; only comments and documents changed after it). The flow's
+own figures, WNS and TNS in ps at SS:
+
+==============  =========================  ====================  ==========================
+stage           setup SS (WNS / TNS)       hold SS / FF (WNS)    notes
+==============  =========================  ====================  ==========================
+1_synth                                                          69,250 cells (69,016 before)
+6_place         -1.7 / -3.2 (estimate)     +21.9                 888.9 ps: -37.6 / -1,125.1
+9_groute        -9.4 / -15.1 (estimate)    +17.4 / +1.4          no overflow (30.3% used)
+10_route        +1.6 / 0 (extracted)       +3.0 / +3.9           0 violations
+11_eco          +3.7 / 0 (estimate)        +9.6 / +6.4           after swaps and hold buffers
+==============  =========================  ====================  ==========================
+
+- The detailed route went from 25,683 violations after its first pass to
+  0 in 2 h 32 min of routing (peak 39.5 GB). Release 1.0's took 57
+  minutes. For its first hour the derivative's global route stage (8
+  threads) and two bench builds shared the machine, and the second pass
+  alone took about 50 minutes.
+- The ECO route was running at 01:05 UTC (140 violations at 70% of its
+  first pass, 39.3 GB). The base's final views, its sign-off run, the
+  faster revision's rounds and sign-off, and the derivative's detailed
+  route onwards had not run when this record was committed.
+- The derivative was synthesized and placed from the mended RTL and its
+  global route stage ended (its stages before the detailed route ran under
+  a lock file of their own, beside the base's detailed route, and were
+  paused for 40 minutes of it).
+- CI's checksums (signoff/linen_cfe.release.sha256) are renewed from this
+  build's netlist and placed DEF; the old record failed on them.
