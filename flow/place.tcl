@@ -50,6 +50,11 @@ foreach inst [$block getInsts] {
 # a flop of the other clock. No chain may end on one.
 proc first_stage {inst} {
   global domain_of
+  # A repair buffer can stand between the far flop and the first stage, so
+  # the synchroniser's own stage names count too.
+  if {[string match {*sync_stage1*} [$inst getName]] || [string match {*rst_stage1_n*} [$inst getName]]} {
+    return 1
+  }
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL"} {
     return 0
