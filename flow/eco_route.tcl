@@ -1,4 +1,7 @@
 source $::env(PROJECT_ROOT)/flow/backend.tcl
+# The stage's name, which its files and reports take: the ECO route of the
+# base and of the faster revision, or the base's fix route.
+set stage [expr {[info exists ::env(ECO_ROUTE_STAGE)] ? $::env(ECO_ROUTE_STAGE) : "12_eco_route"}]
 load_backend $::env(BACKEND_INPUT)
 set ::clock_tree_built 1
 read_backend_constraints
@@ -22,13 +25,17 @@ puts "eco_route: $open_nets nets without wires"
 # net that the ECO did not touch. That net loses its wires and the route
 # starts again, three times at most. The error names the pin only in the
 # log, which the stage's recipe writes as it goes.
+# A database whose nets all have wires is not routed again: the fix round
+# takes the wires off every net that a violation names, so with none open
+# its input's route stands as it is.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set stage_log $backend_dir/logs/12_eco_route.log
-for {set attempt 1} {1} {incr attempt} {
+set stage_log $backend_dir/logs/$stage.log
+file delete -force $reports/${stage}_drc.rpt
+for {set attempt 1} {$open_nets > 0} {incr attempt} {
   set failed [catch {
     detailed_route \
-      -output_drc $reports/12_eco_route_drc.rpt \
-      -output_maze $backend_dir/12_eco_route_maze.log \
+      -output_drc $reports/${stage}_drc.rpt \
+      -output_maze $backend_dir/${stage}_maze.log \
       -droute_end_iter 10 \
       -drc_report_iter_step 4 \
       -verbose 1
@@ -53,16 +60,20 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 
+if {$open_nets == 0} {
+  puts "eco_route: every net has its wires, nothing routed"
+  close [open $reports/${stage}_drc.rpt w]
+}
 set violations 0
-if {[file exists $reports/12_eco_route_drc.rpt]} {
-  set violations [llength [regexp -all -inline {violation type:} [exec cat $reports/12_eco_route_drc.rpt]]]
+if {[file exists $reports/${stage}_drc.rpt]} {
+  set violations [llength [regexp -all -inline {violation type:} [exec cat $reports/${stage}_drc.rpt]]]
 }
 puts "eco_route: $violations violations left"
-set summary [open $reports/12_eco_route_drc_count.txt w]
+set summary [open $reports/${stage}_drc_count.txt w]
 puts $summary "violations $violations"
 close $summary
 
-set antenna_nets [check_antennas -report_file $reports/12_eco_route_antennas.rpt]
+set antenna_nets [check_antennas -report_file $reports/${stage}_antennas.rpt]
 if {$antenna_nets > 0} {
   error "eco_route: $antenna_nets nets break an antenna rule"
 }
@@ -71,15 +82,15 @@ if {$antenna_nets > 0} {
 # patches out of the database: backend-11 saved it after, its final
 # database kept none of the 157,389 patches that backend-10's had, and
 # sign-off's LVS found 209 shapes of the database missing from the GDS.
-save_backend 12_eco_route
+save_backend $stage
 
 # RESULT
 # Timed on a fresh extraction of the whole routed database, read once for
 # each corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $backend_dir/12_eco_route.spef
-read_spef -corner slow $backend_dir/12_eco_route.spef
-read_spef -corner fast $backend_dir/12_eco_route.spef
-report_corners 12_eco_route
-write_clock_facts 12_eco_route
+write_spef $backend_dir/$stage.spef
+read_spef -corner slow $backend_dir/$stage.spef
+read_spef -corner fast $backend_dir/$stage.spef
+report_corners $stage
+write_clock_facts $stage

@@ -35,7 +35,7 @@ backend-cts: $(BACKEND_DIR)/7_cts.odb
 backend-repair: $(BACKEND_DIR)/8_repair.odb
 backend-groute: $(BACKEND_DIR)/9_groute.odb
 backend-route: $(BACKEND_DIR)/10_route.odb
-backend-eco: $(BACKEND_DIR)/12_eco_route.odb
+backend-eco: $(BACKEND_DIR)/14_fix_route.odb
 final: $(BACKEND_DIR)/final.gds
 
 # STAGES
@@ -88,7 +88,39 @@ $(BACKEND_DIR)/11_eco.odb: $(BACKEND_DIR)/stamps/11_eco
 	  || { tail -30 $(BACKEND_DIR)/logs/11_eco.log; exit 1; }
 	@test -f $@ || { echo "backend: 11_eco wrote no database"; exit 1; }
 $(eval $(call backend_stage,12_eco_route,$(BACKEND_DIR)/11_eco.odb,flow/eco_route.tcl,))
-$(eval $(call backend_stage,final,$(BACKEND_DIR)/12_eco_route.odb,flow/finish.tcl,))
+$(BACKEND_DIR)/12_eco_route.spef $(BACKEND_DIR)/reports/12_eco_route_drc.rpt: $(BACKEND_DIR)/12_eco_route.odb
+	@test -f $@ || { echo "backend: 12_eco_route wrote no $(notdir $@)"; exit 1; }
+
+# FIX ROUND: the routing violations and hold misses that the ECO route left,
+# chosen on its extraction and routed by the same script (flow/eco_fix.tcl).
+$(BACKEND_DIR)/stamps/13_fix: $(BACKEND_DIR)/12_eco_route.odb $(BACKEND_DIR)/12_eco_route.spef \
+  $(BACKEND_DIR)/reports/12_eco_route_drc.rpt FORCE
+	@$(BACKEND_STAMP) $@ $(BACKEND_DIR)/12_eco_route.odb $(BACKEND_DIR)/12_eco_route.spef \
+	  $(BACKEND_DIR)/reports/12_eco_route_drc.rpt \
+	  $(foreach f,flow/eco_fix.tcl flow/eco_common.tcl $(BACKEND_COMMON),$(BACKEND_ROOT)/$(f)) --
+
+$(BACKEND_DIR)/13_fix.odb: $(BACKEND_DIR)/stamps/13_fix
+	mkdir -p $(BACKEND_DIR)/logs $(BACKEND_DIR)/reports
+	rm -f $@
+	set -o pipefail; cd $(BACKEND_DIR) && $(BACKEND_ENV) BACKEND_INPUT=$(BACKEND_DIR)/12_eco_route.odb \
+	  ECO_SPEF=$(BACKEND_DIR)/12_eco_route.spef ECO_DRC_REPORT=$(BACKEND_DIR)/reports/12_eco_route_drc.rpt \
+	  $(BACKEND_LOCK) $(BACKEND_OPENROAD) -no_init -threads $(BACKEND_THREADS) -exit $(BACKEND_ROOT)/flow/eco_fix.tcl 2>&1 \
+	  | tee $(BACKEND_DIR)/logs/13_fix.log > /dev/null \
+	  || { tail -30 $(BACKEND_DIR)/logs/13_fix.log; exit 1; }
+	@test -f $@ || { echo "backend: 13_fix wrote no database"; exit 1; }
+
+$(BACKEND_DIR)/stamps/14_fix_route: $(BACKEND_DIR)/13_fix.odb FORCE
+	@$(BACKEND_STAMP) $@ $(BACKEND_DIR)/13_fix.odb \
+	  $(foreach f,flow/eco_route.tcl $(BACKEND_COMMON),$(BACKEND_ROOT)/$(f)) --
+
+$(BACKEND_DIR)/14_fix_route.odb: $(BACKEND_DIR)/stamps/14_fix_route
+	rm -f $@
+	set -o pipefail; cd $(BACKEND_DIR) && $(BACKEND_ENV) BACKEND_INPUT=$(BACKEND_DIR)/13_fix.odb ECO_ROUTE_STAGE=14_fix_route \
+	  flock -x $(ROUTE_LOCK) $(BACKEND_OPENROAD) -no_init -threads $(BACKEND_THREADS) -exit $(BACKEND_ROOT)/flow/eco_route.tcl 2>&1 \
+	  | tee $(BACKEND_DIR)/logs/14_fix_route.log > /dev/null \
+	  || { tail -30 $(BACKEND_DIR)/logs/14_fix_route.log; exit 1; }
+	@test -f $@ || { echo "backend: 14_fix_route wrote no database"; exit 1; }
+$(eval $(call backend_stage,final,$(BACKEND_DIR)/14_fix_route.odb,flow/finish.tcl,))
 
 # The GDS, netlist and DEF are written by the final stage with its database.
 $(BACKEND_DIR)/final.gds $(BACKEND_DIR)/final.v $(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.spef: $(BACKEND_DIR)/final.odb
