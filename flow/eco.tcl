@@ -205,6 +205,24 @@ lock_insts [kept_insts $instances_before $moved_insts]
 check_placement -verbose
 global_connect
 
+# CLOCK TRUNK RULES
+# The tree builder gives the trunk nets a non-default rule of double
+# spacing. The first detailed route tapers it to the default rule at the
+# pins; an ECO route that rips up and routes a trunk again does not, and
+# leaves M2 wires at the pins of the trunks' buffers too close to the M2
+# supply rails (run mend-1: 43 spacing violations and a short after the
+# ECO route, which only a fix round and a second ECO route removed). The
+# trunks keep their routed wires and take the default rule from here on,
+# like every other net, before the ECO route.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "eco: $ndr_nets clock nets lose their non-default rule"
+
 # ROUTE THE CHANGES
 # Only nets whose pins, or whose pins' cells, moved or changed footprint
 # lose their wires; the next stage routes them inside the global routes that

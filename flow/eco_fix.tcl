@@ -26,13 +26,10 @@ set nets_before [snapshot_nets]
 global_route -start_incremental
 
 # CLOCK TRUNK RULES
-# The tree builder gives the trunk nets a non-default rule of double
-# spacing. The first detailed route tapers it to the default rule at the
-# pins; the ECO route, routing the same nets again, did not, and left M2
-# wires at the pins of the trunks' buffers too close to the M2 supply
-# rails (run mend-1: 43 spacing violations and a short, none of which its
-# later passes removed). The trunks keep the default rule from here on,
-# like every other net.
+# The ECO stage takes the trunks' non-default rule off before the ECO
+# route (flow/eco.tcl), so this finds none on the stage's own input; it
+# stays for an input that still carries the rule. The trunks keep the
+# default rule from here on, like every other net.
 set ndr_nets {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
