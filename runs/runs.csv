@@ -54,3 +54,4 @@ mend-1 fast 3,761c22b,linen_cfe_fast round 3: 50 threshold swaps for 30 ps of ma
 mend-1 F3,761c22b,linen_cfe_fast round 4 (8 flop swaps) and final views; sign-off F3 (WNS and hold from sign-off at SS and FF): SIGNOFF FAIL on ir (VSS 2.0041% against 2%),12.0,0.0,6.1,0,0 (router),13478 (standard cells)
 grid-3,969a857,clock tree of the mended base: static IR estimates of five grids on copies of 7_cts.odb (runs/grid-3.rst),not recorded,not recorded,not recorded,not run,not run,not recorded
 grid-3 base,5945d54,global route of the base with the 1 um macro halo (estimate at SS; hold at FF),-24.8,-180.9,3.3,0,not run,not recorded
+grid-4 base,734fb99,final views of the base with the new grid: detailed route 0 violations; ECO stage (28 swaps; 5 hold and 2 slew buffers); fix round 1 hold buffer (figures from the routed extraction; hold at FF),9.4,0,5.1,0,0 (router),not recorded

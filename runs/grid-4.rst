@@ -1,0 +1,70 @@
+Run grid-4: the base routed with the new grid
+=============================================
+
+Run grid-3 changed the power grid (commit 5945d54: the macro grids keep a
+1 um halo above and below each macro) and built the base again to its
+global route. This run takes the same build folder on through the detailed
+route, the timing ECO and the fix round to the final views, with the flow
+of commit 734fb99 at 8 threads (``make final``). That commit changes only
+the ECO stage: it takes the clock trunks' non-default rule off before the
+ECO route (below). The stages up to the detailed route have the same
+inputs as in run grid-3, and make did not redo them.
+
+Stages
+------
+
+The flow's own figures at SS (ps). Up to 10_route they are from the global
+route's estimate; from the ECO stage on, untouched nets carry the routed
+wires' extraction and touched nets the estimate, and each ``_in`` line is
+the input's extraction before the stage changes anything.
+
+==============  =================  =============  ==========================================
+stage           setup (WNS / TNS)  hold SS / FF   notes
+==============  =================  =============  ==========================================
+9_groute        -24.8 / -180.9     +6.0 / +3.3    run grid-3
+10_route        n/a                n/a            0 violations after 2 h 06 min (peak 40.6 GB)
+11_eco_in       -7.5 / -15.2       -6.2 / +2.7    routed extraction of 10_route
+11_eco_swapped  +8.3 / 0           -6.2 / +2.7    28 threshold swaps (flow/eco_swap.tcl)
+11_eco          +9.4 / 0           +8.7 / +5.2    5 hold buffers, 2 slew buffers, 50 constant-output cells moved
+13_fix_in       +9.4 / 0           +0.7 / +5.1    extraction of 12_eco_route
+13_fix          +9.4 / 0           +8.7 / +5.1    1 hold buffer
+final           +9.4 / 0           +8.7 / +5.1    extraction of 14_fix_route; 85,414 cells
+==============  =================  =============  ==========================================
+
+- The detailed route took 2 h 06 min: its first pass 43 minutes (25,390
+  violations), its second about 48 (3,663), and it ended with 0 and no
+  antenna violation. 1,092,065 um of wire and 1,023,257 vias.
+- The routed extraction read the global route's worst path 17 ps better
+  than its estimate: the worst endpoints of 11_eco_in were
+  ``g_guest[12].stopped_q`` to a retire row clock gate (-7.5 ps) and
+  ``c2_enable`` to a dispatch clock gate (-4.5 ps); the path that S7 passed
+  by 3.3 ps, ``dispatch_grant_q`` to ``writeback_index[14]``, is no longer
+  the worst. The swaps asked for 20 ps of margin and reached +8.3 ps.
+- SS hold at 11_eco_in was -6.2 ps on ``scan_in[10]`` to
+  ``g_guest[47].fetch_q[3]``, a scan path from a port; five delay cells
+  mended it.
+- The ECO stage took the double-spacing rule off the 33 clock trunk nets
+  and the wires off 103 nets (40 of them beside changed cells). The ECO
+  route (12_eco_route) ended with 0 violations: 159 after its first pass
+  (27 minutes), 4 after the second (27 minutes), 2 after the third (14
+  seconds) and 0 after the fourth; 54 minutes of routing after 7 minutes
+  of pin access, peak 40.5 GB. The first two passes visit the whole block
+  however few nets are open, which is most of the time. In run
+  mend-1 the same stage, with the rule still on, left 44 violations at the
+  trunks' pins, which a fix round and a second ECO route of about 75
+  minutes removed.
+- Its extraction read SS hold +0.7 ps on ``scan_in[11]`` to
+  ``g_guest[35].head_q[10]`` (the ECO stage's estimate: +8.7 ps), under the
+  fix round's 5 ps margin, so the fix round added one delay cell and its
+  route (14_fix_route) routed the 2 nets of that cell again. Worst setup on
+  that extraction: +9.4 ps, ``cmd_ready`` to ``u_retire/cmd_guest[2]``, an
+  input path. In F1 sign-off read the faster revision's input paths 17.2
+  ps worse than the flow, since the two pick different registers for the
+  port budgets' reference; only a sign-off run tells whether this one holds.
+- The fix round's route (14_fix_route) ended with 0 violations after its
+  first pass (28 minutes, peak 40.3 GB) and no antenna violation. The final
+  stage placed 147,791 fillers and read the same figures on the routed
+  extraction: setup at SS +9.4 ps, at FF +174.4 ps, hold +8.7 ps at SS and
+  +5.1 ps at FF, 85,414 cells of which 11,501 SLVT (13.47%).
+- The parent die's feed points (signoff/linen_cfe.sources.toml, written
+  from the final database) came out the same as before.
