@@ -68,3 +68,38 @@ final           +9.4 / 0           +8.7 / +5.1    extraction of 14_fix_route; 85
   +5.1 ps at FF, 85,414 cells of which 11,501 SLVT (13.47%).
 - The parent die's feed points (signoff/linen_cfe.sources.toml, written
   from the final database) came out the same as before.
+
+Sign-off S8
+-----------
+
+``make signoff-base SIGNOFF_ARGS=--record`` on this build, with the flow
+of commit 734fb99 (sign-off started 14:22 UTC and waited for the faster
+revision's ECO route, which held the route lock from 14:34 to 15:36; the
+command itself ran from about 15:37 to 16:50): **SIGNOFF PASS** for
+``linen_cfe``, 28 groups passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record. The project's own checks passed: the latency check,
+check_cells, check_clock and scan_flush. From its report::
+
+  slack/setup/func/SS  | 0.017456 ns, cmd_ready to u_retire/cmd_guest[2]$_DFFE_PP_/D
+  slack/setup/func/TT  | 0.12346 ns, cmd_ready to u_retire/cmd_guest[2]$_DFFE_PP_/D
+  slack/setup/func/FF  | 0.18066 ns, cmd_ready to u_retire/cmd_guest[2]$_DFFE_PP_/D
+  slack/hold/func/SS   | 0.007796 ns, scan_in[13] to u_guest/g_guest[16].occupancy_q[0]$_SDFF_PP0_/SI
+  slack/hold/func/FF   | 0.004498 ns, scan_in[13] to u_guest/g_guest[16].occupancy_q[0]$_SDFF_PP0_/SI
+  slack/setup/shift/SS | 4.3068 ns, axi_arready to u_fetch/g_queue[1].u_gate/u_icg/ENA
+  electrical/slew/func/SS | 0 pins over; worst u_guest/_34281_/A2 0.3185 ns (at most 0.32)
+  clocks/port_skew/func/SS/core_clk | 0.032003 ns (at most 0.046295); 0 of 794 port registers over
+  clocks/slew/func/TT  | 35.392 ps (at most 60)
+  ir/drop/VDD | 1.8354 % (at most 2), 12.8 mV at clkbuf_sram_5 (108.594, 43.47)
+  ir/drop/VSS | 1.7479 % (at most 2), 12.2 mV at clkbuf_sram_2 (59.994, 43.74)
+  power/total | 142.4 mW on the run test=workload, mode func, corner TT
+  routing/rules | 0 violations;  drc/deck | ran 258 rules;  lvs/opens | 0 of 86386 nets open
+  mutants/all | 29 of 30 caught;  coverage/lines 99.206 %, branches 98.422 %
+
+- The worst VSS point moved from ``clkbuf_4_1_0_core_clk_regs`` (1.94% in
+  S7) to ``clkbuf_sram_2`` at 1.75%: the new grid removed the cause that
+  F3 failed on.
+- Sign-off read the worst setup path, ``cmd_ready`` to
+  ``u_retire/cmd_guest[2]``, 8.1 ps better than the flow (+17.5 against
+  +9.4 ps): its port budget reference is ``u_fetch/beat_select[28]`` at
+  411.8 ps of clock latency at SS, the flow's 419.8 ps. In F1 the two
+  picks stood the other way round, 17.2 ps apart.

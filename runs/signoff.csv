@@ -3,19 +3,19 @@ linen_cfe,bench_conflict_cmds_per_kcycle,1000
 linen_cfe,bench_peak_cmds_per_kcycle,2000
 linen_cfe,bench_workload_end_ns,31217
 linen_cfe,bench_workload_start_ns,2720
-linen_cfe,cell_area_um2,13470.9
+linen_cfe,cell_area_um2,13424.5
 linen_cfe,core_area_um2,53581.5
 linen_cfe,die_area_um2,54606.8
 linen_cfe,excepted_endpoints,2658
 linen_cfe,exceptions,10
-linen_cfe,hold_slack_ns,0.004387
+linen_cfe,hold_slack_ns,0.004498
 linen_cfe,max_delays_ns,10.9259
 linen_cfe,period_ns,0.9259
-linen_cfe,power_mw,142.483
-linen_cfe,setup_slack_ns,0.003271
+linen_cfe,power_mw,142.415
+linen_cfe,setup_slack_ns,0.017456
 linen_cfe,synth_cells,69228
 linen_cfe,timed_endpoints,67918
-linen_cfe,wire_length_um,1.09229e+06
+linen_cfe,wire_length_um,1.08509e+06
 linen_cfe_fast,bench_conflict_cmds_per_kcycle,1000
 linen_cfe_fast,bench_peak_cmds_per_kcycle,2000
 linen_cfe_fast,bench_workload_end_ns,33343
