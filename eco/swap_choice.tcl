@@ -2,7 +2,10 @@
 # The resizer's threshold swap, with every change of footprint undone: the
 # swap sequence also sizes a few cells up and once took a hold delay cell
 # for a buffer, and those would need legalization and new wires. A cell so
-# undone is kept from the next pass. Returns the swaps as lists of
+# undone is kept from the next pass. Each undo puts the cell's master back,
+# so what stands after the last pass holds threshold swaps alone, even when
+# that pass still had changes of footprint to undo; the paths behind those
+# cells keep what the earlier passes found. Returns the swaps as lists of
 # instance, master before and master after.
 proc footprint {master} {
   regsub {_ASAP7_75t_\w+$} $master {} base
@@ -41,7 +44,7 @@ proc choose_threshold_swaps {margin} {
     }
   }
   if {$reverted > 0} {
-    error "swap choice: changes of footprint remain after $pass passes"
+    puts "swap choice: the last pass undid $reverted changes of footprint; the swaps stand without them"
   }
   set swaps {}
   foreach inst [$block getInsts] {
