@@ -103,3 +103,42 @@ check_cells, check_clock and scan_flush. From its report::
   +9.4 ps): its port budget reference is ``u_fetch/beat_select[28]`` at
   411.8 ps of clock latency at SS, the flow's 419.8 ps. In F1 the two
   picks stood the other way round, 17.2 ps apart.
+
+The faster revision's rounds
+----------------------------
+
+``make fast`` on this base, at 8 threads, with the flow of commit d7c92c6
+(the first attempt ran the flow of 734fb99 up to its round 3, below).
+Setup and hold at SS, and hold at FF, in the flow's view (ps), at
+888.9 ps.
+
+===================  ===============  =============  ======================================================
+round                setup WNS / TNS  hold SS / FF   changes
+===================  ===============  =============  ======================================================
+input (base final)   -15.0 / -251.4   +8.7 / +5.1    the base's extraction timed at 888.9 ps
+1                    -15.0 / -41.7    +8.7 / +5.1    102 threshold swaps; 8 endpoints still failing
+2, first pass        +5.0 / 0         +8.7 / +5.1    96 cells sized or added (54 new), 425 nets touched; estimate
+2, routed            -11.5 / -11.5    +8.7 / +5.1    ECO route 51 min 33 s, 2,460 violations after pass 0, 0 at the end
+2, second pass       -0.7 / -0.7      +8.7 / +5.1    31 cells sized or added (10 new), 141 nets touched; estimate
+2, routed again      -3.0 / -3.6      +8.6 / +5.1    ECO route 54 min 27 s, 728 after pass 0, 34, 9, 0 at the end
+3                    -0.6 / -0.6      +8.6 / +5.1    34 threshold swaps for 30 ps of margin, one pass
+4                    +6.5 / 0         +8.6 / +5.1    2 flops to SLVT (``cmd_guest[3]``, ``cmd_guest[6]``)
+final                +6.5 / 0         +8.6 / +5.1    85,478 cells, 11,693 SLVT (13.68%)
+===================  ===============  =============  ======================================================
+
+- Every path under 10 ps after round 2 starts at ``cmd_ready``: the port
+  drives the output queue's hold enable, built at x = 110 to 119 um beside
+  the queue, and the enable reaches the ``cmd_`` registers at x = 264 um
+  through about 330 um of wire from the pin (x = 285.6 um). Every cell on
+  the path is SLVT after round 1, so round 3's swaps cannot move it.
+- The first attempt (the flow of 734fb99) had a single sizing pass: the
+  routed extraction read the path 23 ps below its estimate (+12.1 ps
+  estimated on ``cmd_guest[2]``, -11.5 ps routed on ``cmd_guest[3]``),
+  and round 3's swap choice stopped on size-ups left to undo in its
+  fourth pass. The second sizing pass gained 8.5 ps on the routed
+  extraction, mostly by a BUFx12f for the BUFx2 that splits the enable's
+  load.
+- Round 4 ends 3.5 ps short of its 10 ps target, at an input path whose
+  capturing flop is SLVT already. The target is the flow's own margin for
+  the way sign-off picks the port budgets' reference register; in S8 that
+  pick read the base's ``cmd_ready`` path 8.1 ps better than the flow.

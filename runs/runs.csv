@@ -55,3 +55,6 @@ mend-1 F3,761c22b,linen_cfe_fast round 4 (8 flop swaps) and final views; sign-of
 grid-3,969a857,clock tree of the mended base: static IR estimates of five grids on copies of 7_cts.odb (runs/grid-3.rst),not recorded,not recorded,not recorded,not run,not run,not recorded
 grid-3 base,5945d54,global route of the base with the 1 um macro halo (estimate at SS; hold at FF),-24.8,-180.9,3.3,0,not run,not recorded
 grid-4 base,734fb99,final views of the base with the new grid: detailed route 0 violations; ECO stage (28 swaps; 5 hold and 2 slew buffers); fix round 1 hold buffer (figures from the routed extraction; hold at FF),9.4,0,5.1,0,0 (router),not recorded
+grid-4 S8,734fb99,linen_cfe sign-off S8 on the base routed with the new grid (WNS and hold from sign-off at SS and FF): SIGNOFF PASS,17.5,0.0,4.5,0,0 (router),13424.5 (standard cells)
+grid-4 fast 2,d7c92c6,linen_cfe_fast round 2: two sizing passes (127 cells sized or added) and two ECO routes (0 violations); figures from the second route's extraction (hold at FF),-3.0,-3.6,5.1,0,0 (router),not recorded
+grid-4 fast 4,d7c92c6,linen_cfe_fast rounds 3 (34 swaps) and 4 (2 flop swaps) and final views (flow's view; hold at FF),6.5,0,5.1,0,0 (router),not recorded
