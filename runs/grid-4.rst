@@ -142,3 +142,9 @@ final                +6.5 / 0         +8.6 / +5.1    85,478 cells, 11,693 SLVT (
   capturing flop is SLVT already. The target is the flow's own margin for
   the way sign-off picks the port budgets' reference register; in S8 that
   pick read the base's ``cmd_ready`` path 8.1 ps better than the flow.
+- Each round's database was proved against the base by
+  ``signoff run signoff/linen_cfe_fast.toml --only equiv,frozen -j 3
+  -D fast_db=build/fast/DB.odb --out build/signoff-round/DB`` for DB =
+  fast_1, 12_eco_route (round 2's first pass, routed), 13_eco_route (its
+  second pass, routed), fast_3 and fast_4: equiv 6 of 6 and frozen 6 of 6
+  passed in each (SIGNOFF PARTIAL, as an ``--only`` run is).
