@@ -148,3 +148,40 @@ final                +6.5 / 0         +8.6 / +5.1    85,478 cells, 11,693 SLVT (
   fast_1, 12_eco_route (round 2's first pass, routed), 13_eco_route (its
   second pass, routed), fast_3 and fast_4: equiv 6 of 6 and frozen 6 of 6
   passed in each (SIGNOFF PARTIAL, as an ``--only`` run is).
+
+Sign-off F4
+-----------
+
+``make signoff-fast SIGNOFF_ARGS=--record`` on the final views of the
+rounds above, with the flow of commit d7c92c6 (18:20 to about 19:50 UTC;
+the rounds' equivalence runs shared the machine for its first 25
+minutes): **SIGNOFF FAIL** for ``linen_cfe_fast``, 28 groups passed,
+failed ir; not applicable: antenna, rebuilt, levels, faults, record. The
+ir group failed only on ``pending/drop/VSS``: "nothing fails under the
+pending row linen_cfe_fast:ir:drop/VSS: remove the row". The row, left by
+F3's miss, is removed after this run; F4 is therefore not a sign-off, and
+the next ``make signoff-fast`` has not run. The project's own checks
+passed (check_cells 13.68% SLVT against 35%, check_clock, scan_flush) and
+so did the ECO budget script::
+
+  check_eco_budget: 64 added, 0 removed, 242 resized, 26 moved: 332 touched of 85414 base cells (0.389%, budget 4270 at 5%)
+
+From its report::
+
+  slack/setup/func/SS  | 0.011381 ns, cmd_ready to u_retire/cmd_guest[3]$_DFFE_PP_/D
+  slack/setup/func/TT  | 0.11054 ns, cmd_ready to u_retire/cmd_guest[3]$_DFFE_PP_/D
+  slack/setup/func/FF  | 0.15793 ns, cmd_ready to u_retire/cmd_data[148]$_DFFE_PP_/D
+  slack/hold/func/SS   | 0.004243 ns, scan_in[13] to u_guest/g_guest[16].occupancy_q[0]$_SDFF_PP0_/SI
+  slack/hold/func/FF   | 0.004979 ns, scan_in[13] to u_guest/g_guest[16].occupancy_q[0]$_SDFF_PP0_/SI
+  slack/setup/shift/SS | 4.3177 ns, axi_arready to u_fetch/g_queue[1].u_gate/u_icg/ENA
+  electrical/slew/func/SS | 0 pins over; worst u_guest/_34281_/A2 0.3188 ns (at most 0.32)
+  clocks/port_skew/func/SS/core_clk | 0.032219 ns (at most 0.044445); 0 of 794 port registers over
+  ir/drop/VDD | 1.9039 % (at most 2), 13.3 mV at clkbuf_sram_5 (108.594, 43.47)
+  ir/drop/VSS | 1.8139 % (at most 2), 12.7 mV at clkbuf_sram_2 (59.994, 43.74)
+  power/total | 146.7 mW on the run test=workload, mode func, corner TT (119.0 mW in the macros)
+  mutants/all | 29 of 30 caught;  gatesim 24 of 24;  frozen 6 of 6;  equiv 6 of 6
+
+- Sign-off read the worst setup path 4.9 ps better than the flow's +6.5 ps.
+- SS hold at sign-off is 3.6 ps lower than the base's on the same scan
+  path (+4.2 against +7.8 ps); it is a port path whose budget counts from
+  the reference register's latency at SS.

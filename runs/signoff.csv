@@ -20,20 +20,20 @@ linen_cfe_fast,bench_conflict_cmds_per_kcycle,1000
 linen_cfe_fast,bench_peak_cmds_per_kcycle,2000
 linen_cfe_fast,bench_workload_end_ns,33343
 linen_cfe_fast,bench_workload_start_ns,2600
-linen_cfe_fast,cell_area_um2,13477.8
+linen_cfe_fast,cell_area_um2,13434.7
 linen_cfe_fast,core_area_um2,53581.5
 linen_cfe_fast,die_area_um2,54606.8
-linen_cfe_fast,eco_touched_cells,294
+linen_cfe_fast,eco_touched_cells,332
 linen_cfe_fast,excepted_endpoints,2658
 linen_cfe_fast,exceptions,10
-linen_cfe_fast,hold_slack_ns,0.006087
+linen_cfe_fast,hold_slack_ns,0.004243
 linen_cfe_fast,max_delays_ns,10.8889
 linen_cfe_fast,period_ns,0.8889
-linen_cfe_fast,power_mw,146.797
-linen_cfe_fast,setup_slack_ns,0.011987
+linen_cfe_fast,power_mw,146.737
+linen_cfe_fast,setup_slack_ns,0.011381
 linen_cfe_fast,synth_cells,69228
 linen_cfe_fast,timed_endpoints,67918
-linen_cfe_fast,wire_length_um,1.0922e+06
+linen_cfe_fast,wire_length_um,1.08505e+06
 linen_cfe_g64,bench_conflict_cmds_per_kcycle,1000
 linen_cfe_g64,bench_peak_cmds_per_kcycle,2000
 linen_cfe_g64,bench_workload_end_ns,34350
