@@ -2,7 +2,7 @@
 
 Linen-CFE is the guest command fetch and validation front end of a server IOMMU. Each of 48 guests owns a command ring in memory. A doorbell marks a guest pending, a round robin picks one guest a cycle, and the fetch engine reads its ring over a 256-bit AXI4 read master into eight two-port command buffers. Two decode lanes check each command's opcode and reserved fields and look its stream and domain up in twelve ownership bitmap banks. Legal commands leave in guest order on a two-wide output to the command processor, and an illegal one goes to a trap log and a trap port, and stops only its own guest. The hypervisor sets up rings and bitmaps over a daisy-chained register ring on its own 100 MHz clock.
 
-The block is built flat in ASAP7 as `linen_cfe`, with 22 SRAM macros, in two revisions. The base revision runs core_clk at 1.08 GHz (925.9 ps). The faster revision, `linen_cfe_fast`, runs core_clk at 1.125 GHz (888.9 ps) and is made by timing ECO rounds on the base's routed database, with the same RTL, pins, macros and clock tree. The outline is a fixed 285.66 x 191.16 um die, as the specification derives it under Floorplan. Commit 780026c mended two defects of the RTL that release 1.0 (commit d646ccf) was laid out from: an accepted doorbell held its guest out of the dispatch pick, so the peak rate could fall to 1,998 commands a kcycle while guests topped up their rings, and a core reset changed the register ring's held response word while the ring node could be loading it. The mended RTL is laid out again from synthesis (run mend-1). Sign-off run F3 failed that layout's faster revision on the static IR drop, and commit 5945d54 changed the power grid to remove the cause (run grid-3): the core straps now reach 1 um from each macro's top and bottom edges. Both revisions were then routed again with that grid (run grid-4). **The base is signed off** by sign-off run **S8** (SIGNOFF PASS, on the build of the flow of commit 734fb99). The faster revision's sign-off run **F4** (the flow of commit d7c92c6) passed every measured item, its IR drop included (VSS 1.81%), and ended SIGNOFF FAIL only on the pending row of F3's IR miss, under which nothing failed; the row is now removed, and `linen_cfe_fast` is not signed off until `make signoff-fast` runs again without it. Release 1.0 at d646ccf is the last release and holds the unmended RTL, with both defects; no release of the mended RTL is made yet.
+The block is built flat in ASAP7 as `linen_cfe`, with 22 SRAM macros, in two revisions. The base revision runs core_clk at 1.08 GHz (925.9 ps). The faster revision, `linen_cfe_fast`, runs core_clk at 1.125 GHz (888.9 ps) and is made by timing ECO rounds on the base's routed database, with the same RTL, pins, macros and clock tree. The outline is a fixed 285.66 x 191.16 um die, as the specification derives it under Floorplan. Commit 780026c mended two defects of the RTL that release 1.0 (commit d646ccf) was laid out from: an accepted doorbell held its guest out of the dispatch pick, so the peak rate could fall to 1,998 commands a kcycle while guests topped up their rings, and a core reset changed the register ring's held response word while the ring node could be loading it. The mended RTL is laid out again from synthesis (run mend-1). Sign-off run F3 failed that layout's faster revision on the static IR drop, and commit 5945d54 changed the power grid to remove the cause (run grid-3): the core straps now reach 1 um from each macro's top and bottom edges. Both revisions were then routed again with that grid (run grid-4). On that build the base was signed off by sign-off run **S8** (SIGNOFF PASS, flow of commit 734fb99), and the faster revision's sign-off run **F4** (flow of commit d7c92c6) passed every measured item, its IR drop included (VSS 1.81%), and ended SIGNOFF FAIL only on the pending row of F3's IR miss, under which nothing failed; that row is removed. That build is gone. Run rebuild-1 builds both revisions again from a clean checkout of commit 6a60f36: the base came back to its final views with the netlist, placed DEF and layout pictures byte for byte and every slack, hold, cell and violation count that run grid-4 recorded (its count of ECO swaps aside, runs/rebuild-1.rst), but no sign-off run has been made on the rebuild and the faster revision's rounds have not run on it. So S8 signs off the base's layout of run grid-4, which the rebuild reproduces in every figure compared, not the rebuilt database itself, and **`linen_cfe_fast` is not signed off**. Release 1.0 at d646ccf is the last release and holds the unmended RTL, with both defects; no release of the mended RTL is made yet.
 
 A third level, `linen_cfe_g64`, is the same RTL with all 64 guests, behind a top of its own, in its own 295.38 x 197.64 um outline at the base clock. It is built from a patched copy of the sources (`make g64-src`), so no file of the 48-guest levels changes for it. Its passes so far were all made from the unmended RTL: the third (run g64-3, sign-off run G2 at 7e19ed3) gives the table's column; a fourth made every route of its global route stage resistance aware (run g64-4, commit 8fe6dc5), and in run release-2 that pass reached its final views with setup at SS +4.3 ps in the flow's view, and its sign-off run G3 ended SIGNOFF FAIL only on pending rows with nothing left under them; that run's figures were not committed and its build is gone (runs/release-2.rst). It is not signed off. On the mended RTL its back end has reached its global route stage with the new grid, and not the detailed route, and it has no sign-off of the mended RTL, so the table's column and the derivative's bullets below are of the unmended RTL. CI holds the 48-guest netlist and placed DEF to the checksums of commit 5945d54's build (signoff/linen_cfe.release.sha256).
 
@@ -12,7 +12,7 @@ The picture is the base's final database of run grid-4 (mended RTL, new grid, th
 
 ## Targets and results
 
-The two 48-guest columns are of the mended RTL with the grid of commit 5945d54 (run grid-4). The base's comes from sign-off run **S8**, `make signoff-base SIGNOFF_ARGS=--record` on the build of the flow of commit 734fb99: **SIGNOFF PASS** for `linen_cfe`, 28 groups passed, and the project's own checks passed (the latency check, check_cells, check_clock, scan_flush). The faster revision's comes from sign-off run **F4**, `make signoff-fast SIGNOFF_ARGS=--record` on the same build after its rounds, with the flow of commit d7c92c6: **SIGNOFF FAIL** for `linen_cfe_fast`, 28 groups passed, failed ir, and only on `pending/drop/VSS`: nothing failed under F3's pending row, since the drop is now 1.81% on VSS and 1.90% on VDD. The row is removed; F4 is not a sign-off, and the next `make signoff-fast` is. The project's own checks passed (check_cells, check_clock, scan_flush, and the ECO budget: 332 of 4,270 cells). runs/signoff.csv holds S8's and F4's figures, runs/grid-4.rst their report lines, the base's stages and the faster revision's rounds; S7 and F3, of the old grid, are in runs/mend-1.rst. SRAM timing rests on typical-only Liberty with a 10% derate, so every timing figure that touches an SRAM is an estimate.
+The two 48-guest columns are of the mended RTL with the grid of commit 5945d54 (run grid-4). The base's comes from sign-off run **S8**, `make signoff-base SIGNOFF_ARGS=--record` on the build of the flow of commit 734fb99: **SIGNOFF PASS** for `linen_cfe`, 28 groups passed, and the project's own checks passed (the latency check, check_cells, check_clock, scan_flush). The faster revision's comes from sign-off run **F4**, `make signoff-fast SIGNOFF_ARGS=--record` on the same build after its rounds, with the flow of commit d7c92c6: **SIGNOFF FAIL** for `linen_cfe_fast`, 28 groups passed, failed ir, and only on `pending/drop/VSS`: nothing failed under F3's pending row, since the drop is now 1.81% on VSS and 1.90% on VDD. The row is removed; F4 is not a sign-off, and the next `make signoff-fast` is. The build that S8 and F4 judged is gone; run rebuild-1 (runs/rebuild-1.rst) built the base again to its final views with the same slack, hold, cell and violation counts and has run neither sign-off. The project's own checks passed (check_cells, check_clock, scan_flush, and the ECO budget: 332 of 4,270 cells). runs/signoff.csv holds S8's and F4's figures, runs/grid-4.rst their report lines, the base's stages and the faster revision's rounds; S7 and F3, of the old grid, are in runs/mend-1.rst. SRAM timing rests on typical-only Liberty with a 10% derate, so every timing figure that touches an SRAM is an estimate.
 
 The 64-guest column is of the RTL before commit 780026c, from sign-off run **G2**, `make g64-signoff SIGNOFF_ARGS=--record` at commit 7e19ed3 on the third pass of `linen_cfe_g64` (run g64-3: global route stage of attempt J, detailed route, ECO stages and final stage in the project's build folder): **SIGNOFF FAIL**, 23 groups passed, failed slack, grid, ir, clocks and electrical. Clocks and electrical failed only on pending rows with nothing left under them, which are now removed. The misses that remain are listed in signoff/pending with their figures and causes (bold in the table). `make g64-signoff`'s own checks passed: the latency check, check_cells, check_clock and scan_flush. Release 1.0's figures of both 48-guest revisions, from sign-off run R1, are in runs/release-1.rst. Sign-off run names (S1 to S8, F1 to F4, R1, R2, G1, G2) are not the case names of the design review.
 
@@ -57,18 +57,18 @@ The guest count was set to 48, the lowest the specification allows, because the 
 
 ## What is closed and what is open
 
-Closed: the specification and interface (doc/), the design review table, both Murphi models (`make model`), the full RTL with all 22 macros, the fixed outline, the testbench with its runs and the buffer-to-pin latency measurement, the mutant and coverage bars, the four-state run, lint, the sign-off of the base of the mended RTL with the new grid (S8, run grid-4), the faster revision's ECO rounds on that base (run grid-4, each round proved equivalent and within its frozen keeps) and its sign-off run F4 in every measured item, release 1.0's sign-off of the unmended RTL on a clean rebuild (R1, every group) and release 1.0 itself (R2), the reset cases in scan mode (`reset_both`), the random-start resets over forty seeds (`make reset-sweep`, runs/reset-1.rst), the hand-off views of both revisions (`make handoff`, doc/integration.rst) and the derivative's hand-off target (`make handoff-g64`, tried on its first pass's views, run g64-2), and for `linen_cfe_g64` its top and configuration, the outline derived at its first synthesis, the bench at 64 guests (G1 and G2: bench, gatesim 24 of 24, coverage 99.6% / 99.0%, mutants 30 of 30 and 20 of 20), the derivative's hold, slew and port register bound (G2), the trap queue filled by all 64 guests, the random-start sweep at both counts, and CI's check that the 48-guest netlist and placed DEF keep their recorded checksums (seen to fail on a netlist synthesized with one changed RTL parameter, run g64-1, and on the mended RTL's build against release 1.0's record, run mend-1), the two RTL mends of commit 780026c with their bench checks (the peak run's 40 windows under doorbell top-ups and reset_core's core reset stepped across a read's answer, each failing on the RTL before it; run mend-1), the interface and specification corrections that followed them, and the document corrections of commit 38912be (commands in the lanes at a stop, NOT_READY among the register answers, the supply bound in design review R4).
+Closed: the specification and interface (doc/), the design review table, both Murphi models (`make model`), the full RTL with all 22 macros, the fixed outline, the testbench with its runs and the buffer-to-pin latency measurement, the mutant and coverage bars, the four-state run, lint, the sign-off of the base of the mended RTL with the new grid (S8, run grid-4; its build is gone, and run rebuild-1 reproduced it to the final views without a new sign-off run), the faster revision's ECO rounds on that base (run grid-4, each round proved equivalent and within its frozen keeps) and its sign-off run F4 in every measured item, release 1.0's sign-off of the unmended RTL on a clean rebuild (R1, every group) and release 1.0 itself (R2), the reset cases in scan mode (`reset_both`), the random-start resets over forty seeds (`make reset-sweep`, runs/reset-1.rst), the hand-off views of both revisions (`make handoff`, doc/integration.rst) and the derivative's hand-off target (`make handoff-g64`, tried on its first pass's views, run g64-2), and for `linen_cfe_g64` its top and configuration, the outline derived at its first synthesis, the bench at 64 guests (G1 and G2: bench, gatesim 24 of 24, coverage 99.6% / 99.0%, mutants 30 of 30 and 20 of 20), the derivative's hold, slew and port register bound (G2), the trap queue filled by all 64 guests, the random-start sweep at both counts, and CI's check that the 48-guest netlist and placed DEF keep their recorded checksums (seen to fail on a netlist synthesized with one changed RTL parameter, run g64-1, and on the mended RTL's build against release 1.0's record, run mend-1), the two RTL mends of commit 780026c with their bench checks (the peak run's 40 windows under doorbell top-ups and reset_core's core reset stepped across a read's answer, each failing on the RTL before it; run mend-1), the interface and specification corrections that followed them, and the document corrections of commit 38912be (commands in the lanes at a stop, NOT_READY among the register answers, the supply bound in design review R4).
 
 Open:
-- **`linen_cfe_fast` is not signed off.** Its sign-off run F4 on the new grid passed every measured item (IR drop VDD 1.90%, VSS 1.81%, against F3's 2.0041% on VSS) and failed only on the pending row that F3's miss had left, which the command asks to remove once nothing fails under it. The row is removed at this commit, and `make signoff-fast` has not run again since, for want of time (about 95 minutes a run). The cause of F3's miss was the grid: the first row above the command buffers had its VSS rail 7 nm beyond the 2 um macro halo, too close for a strap's cut; commit 5945d54 keeps a 1 um halo above and below each macro (runs/grid-3.rst), and the worst VSS point moved to `clkbuf_sram_2` (S8: 1.75%, F4: 1.81%).
-- The derivative is laid out from the mended RTL only up to its global route stage, with the new grid; its detailed route, which takes the machine alone for about 90 minutes, its ECO stages and its sign-off run have not run, so `linen_cfe_g64` has no sign-off of the mended RTL and `make signoff`'s third part was not run. No release of the mended RTL is made. The peak and one-bank rates, the 6 and 8 cycles from buffer read to pins, the 9 cycles from doorbell to read on an idle block and the status read are unchanged in `make sim` on the mended RTL, at 48 and 64 guests.
+- **`linen_cfe_fast` is not signed off.** Its sign-off run F4 on the new grid passed every measured item (IR drop VDD 1.90%, VSS 1.81%, against F3's 2.0041% on VSS) and failed only on the pending row that F3's miss had left, which the command asks to remove once nothing fails under it. The row is removed, and the build that F4 judged is gone. Run rebuild-1 built the base again from a clean checkout to its final views (5 h 15 min at 8 threads, with run grid-4's slack, hold, cell and violation counts); the faster revision's four rounds (about 3 h, two ECO routes of about an hour each among them) were started on it and have not ended. Neither revision's sign-off has run on the rebuild: the base's takes about 75 minutes and the faster revision's about 95. The cause of F3's miss was the grid: the first row above the command buffers had its VSS rail 7 nm beyond the 2 um macro halo, too close for a strap's cut; commit 5945d54 keeps a 1 um halo above and below each macro (runs/grid-3.rst), and the worst VSS point moved to `clkbuf_sram_2` (S8: 1.75%, F4: 1.81%).
+- The derivative is laid out from the mended RTL only up to its global route stage, with the new grid (run grid-3, whose build is gone; run rebuild-1 laid it out again only to placement); its detailed route, which takes the machine alone for about 90 minutes, its ECO stages and its sign-off run have not run, so `linen_cfe_g64` has no sign-off of the mended RTL and `make signoff`'s third part was not run. No release of the mended RTL is made. The peak and one-bank rates, the 6 and 8 cycles from buffer read to pins, the 9 cycles from doorbell to read on an idle block and the status read are unchanged in `make sim` on the mended RTL, at 48 and 64 guests.
 - The bench's twelve runs now take about 48 s together in `make sim` at 48 guests (43 s before the two checks) and 60 s at 64 guests (`make sim SIM_DESIGN=design_g64.json`, 12 of 12 passed, run mend-1), over the 40 s that the sign-off command asks for; sign-off's note says so. The peak run's check rests on a phase step that makes the doorbell bursts meet the pick at every phase, and only two of its 40 windows lost a cycle before the mend. The held-response check runs only in the `make sim` build, since sign-off's bench cannot look inside the design, so sign-off's reset_core run checks the answers at the ports alone, which were legal before the mend too.
 - Release 1.0's third fast round, one flop swap named for a path of the old layout, is not run by the make of this tree; it is kept as eco/release-1.0/fast_3_swap.tcl and runs at commit d646ccf. Round 4 of this tree chooses its flop swaps on its input database (eco/fast_flop_swap.tcl).
 - `linen_cfe_g64` is not signed off. Its third pass (run g64-3, sign-off run G2) misses setup at SS by 110.4 ps on 286 endpoints and at TT by 11.7 ps on 5, and its grid and IR groups fail on 247 clock delay cells whose supply pins are on no net. Hold at every corner, slew, capacitance, the port register bound, DRC, LVS, the rtl group and the function groups pass. The first pass (G1) had missed setup by 92.2 ps, hold at FF by 21.2 ps, slew on 185 pins and the port register bound by 33 ps. Release 1.1 is not made.
 - The delay cells that the global route stage adds to balance the clock were made in the database with no `global_connect` after them, so G2's grid check found their 494 supply pins on no net and the IR run could not count their current. LVS passed, since their supply pins abut the rails. The stage now connects them, and the database has not been built again with it, so the derivative's IR drop on this pass is not measured.
 - The derivative's clock: top-tree nets detour in the guest band, whose horizontal layers are nearly full, up to 5.2 times their half-perimeter, and every whole route gives other detours (spreads of 126.4 to 158.8 ps on the estimate). The global route stage now balances the branches on its last whole route (126.4 to 37.5 ps in run g64-3's attempt J) and routes only incrementally after that. On G2's routed wires the spread is 70.0 ps at SS (G1: 128.4 ps), over the plan's 60 ps, and the worst port register is 38.9 ps from the mean, within the 46.3 ps bound.
 - The derivative's command output path is its one real setup miss: `cmd_ready` has 370.4 ps of input delay and reaches the hold selects of 270 `cmd_` registers and the output queue's counters, placed 210 to 280 um west of the pin, through two long wires of 237 ps (G2). Every global route order of run g64-3 left it between -92 and -164 ps on the estimate. Held beside their pins, the registers pulled the queue's wide read selects across the guest band, and the design did not route (run g64-2). A skid stage in the derivative's top, written and run on the 64-guest bench in a scratch copy, passed only with bench counters allowed to run four commands ahead and left the interface's ownership-write barrier open for commands held in it, so it was not taken (runs/g64-3.rst). What is left is a stage that tells `u_cfe` when it is empty, which changes `linen_cfe`'s ports and the 48-guest netlist, or the output queue and the `cmd_` registers placed against the east edge together, as the plan draws them. Run g64-4 tried both remaining kinds of fix at global route: the output queue's storage held at the east edge (attempt K) pulled all of retire east and the guest state west, and its first route was stopped in rip-up round 19; resistance-aware routes (attempt L) end the stage with the path at +0.9 ps on the estimate (`cmd_guest[6]`), the layers of its long nets being the cause that G2's routes show (runs/g64-4.rst).
-- Memory of the detailed route: run g64-3's derivative route ran at 8 threads (peaks of 46.9 GB in the detailed route and 47.8 GB in the ECO route), because the back-end stage rule expanded its lock and thread count when make defined it (fixed in 7e19ed3). In run release-2 the derivative's detailed route at its pinned 6 threads peaked at 46.0 GB and took 86 minutes, and the machine's memory in use peaked at 46.7 GB of 48.3 GB, with no swap used; the base's route at 8 threads peaked at 40.7 GB in 46 minutes. A scratch route at 6 threads grew its memory along the same curve as the 8-thread one, so the thread count sets the route's time, not its memory, and limiting glibc's allocator arenas to two made pin access about ten times slower (runs/release-2.rst). The detailed routes take the machine alone (a lock in build/), so no sign-off run fits beside them on a machine of 48 GB; the whole run's wall time is not measured yet.
+- Memory of the detailed route: run g64-3's derivative route ran at 8 threads (peaks of 46.9 GB in the detailed route and 47.8 GB in the ECO route), because the back-end stage rule expanded its lock and thread count when make defined it (fixed in 7e19ed3). In run release-2 the derivative's detailed route at its pinned 6 threads peaked at 46.0 GB and took 86 minutes, and the machine's memory in use peaked at 46.7 GB of 48.3 GB, with no swap used; the base's route at 8 threads peaked at 40.7 GB in 46 minutes. A scratch route at 6 threads grew its memory along the same curve as the 8-thread one, so the thread count sets the route's time, not its memory, and limiting glibc's allocator arenas to two made pin access about ten times slower (runs/release-2.rst). The detailed routes take the machine alone (a lock in build/), so no sign-off run fits beside them on a machine of 48 GB; the whole run's wall time is not measured yet. In run rebuild-1 the base took 5 h 15 min from an empty build folder to its final views at 8 threads, with its detailed route (2 h 03 min of routing, peak 40.9 GB) and its two ECO routes (1 h 05 min and 32 min of routing) alone on the machine.
 - In the derivative's rtl run, `doorbell_dropped` rests on the `[[retimed]]` entry and never changed in the command's 20,000 random cycles, and 94 compare points in that run and 98 in G2 (the command buffer read addresses among them) rest on those cycles rather than a proof. Removing the two constant registers from the RTL at 64 guests changed the 48-guest netlist in both forms tried (a generate block, and a parameter-guarded assignment), so the RTL is unchanged.
 - Setup at 888.9 ps passes by 11.4 ps at SS in F4 (F3: +12.0 ps; release 1.0: +1.6 ps), on `cmd_ready` to `u_retire/cmd_guest[3]`, which the flow reads at +6.5 ps. The SDC counts port budgets from the register nearest the mean clock arrival, picked while the SDC is read, and sign-off and the flow pick different registers: in S8 sign-off read the base's `cmd_ready` path 8.1 ps better than the flow, and in F1 it read every input path 17.2 ps worse. Round 3 asks every path for 30 ps in the flow's view and round 4 for 10 ps to cover that, but `cmd_ready`'s paths are SLVT from end to end, their capturing flops too, and round 4 ended 3.5 ps short of its target (runs/grid-4.rst). The cause is where the output queue's hold enable stands: beside the queue at x = 110 to 119 um, while the `cmd_` registers it selects stand at x = 264 um, so the path from the pin runs about 330 um of wire. The base passes by 17.5 ps at SS on the same path (S8).
 - The register insertion spread at SS is 92.3 ps on the base's routed wires of run grid-4 (84.5 ps in run mend-1, 91.4 ps in release 1.0) against the plan's 60 ps (a plan figure, not a sign-off bar). The tree stage balances it to 39.7 ps, and the routes in the crowded guest rows move late branches by up to 50 ps (runs/cts-2.rst, runs/cts-3.rst).
