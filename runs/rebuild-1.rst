@@ -17,8 +17,11 @@ What this run reached
   violation count that run grid-4 recorded but one, its count of swaps
   (below).
 - The faster revision, ``linen_cfe_fast``: ``make fast`` started on the
-  rebuilt base at 07:59; its rounds had not ended when this record was
-  written, and none of their figures is recorded here.
+  rebuilt base at 07:59. Round 1 (102 threshold swaps, -15.0 ps at SS in
+  the flow's view at 888.9 ps) and round 2's first sizing pass (+5.0 ps on
+  the estimate) gave run grid-4's figures by 08:14; round 2's ECO route
+  was waiting for the route lock when this record was written, and the
+  later rounds had not run.
 - The derivative, ``linen_cfe_g64``: placement; its clock tree stage
   started at 07:50 and had not ended when this record was written.
 - No sign-off run.
