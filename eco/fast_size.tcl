@@ -56,7 +56,7 @@ set_dont_use $hold_cells
 # PLACE THE CHANGES
 # Every instance that kept its footprint stays where it is.
 lock_insts [kept_insts $instances_before]
-check_placement -verbose
+check_eco_placement fast_size_$round
 global_connect
 
 # ROUTE THE CHANGES

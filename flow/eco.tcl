@@ -202,7 +202,7 @@ foreach buffer $leaf_buffer_insts {
 # around the legalization and placed again after it, so only new and
 # resized cells move.
 lock_insts [kept_insts $instances_before $moved_insts]
-check_placement -verbose
+check_eco_placement 11_eco
 global_connect
 
 # CLOCK TRUNK RULES

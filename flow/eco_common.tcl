@@ -70,6 +70,19 @@ proc lock_insts {insts} {
   }
 }
 
+# The placement check after a legalization. When it fails, the check's
+# report (the failing cells by kind, as JSON) and the database as it stood
+# are kept beside the stage's files for reading, and the stage still stops.
+proc check_eco_placement {name} {
+  global reports backend_dir
+  file delete -force $reports/${name}_placement.json $backend_dir/${name}_placement_failed.odb
+  if {[catch {check_placement -verbose -report_file_name $reports/${name}_placement.json} message]} {
+    write_db $backend_dir/${name}_placement_failed.odb
+    puts "eco: the placement check failed; its report is $reports/${name}_placement.json and the database $backend_dir/${name}_placement_failed.odb"
+    error $message
+  }
+}
+
 proc placed_insts {} {
   set placed {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -68,7 +68,7 @@ set_dont_use $hold_cells
 
 # PLACE THE CHANGES
 lock_insts [kept_insts $instances_before]
-check_placement -verbose
+check_eco_placement 13_fix
 global_connect
 
 # ROUTE THE CHANGES
