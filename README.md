@@ -4,7 +4,7 @@ Linen-CFE is the guest command fetch and validation front end of a server IOMMU.
 
 The block is built flat in ASAP7 as `linen_cfe`, with 22 SRAM macros, in two revisions. The base revision runs core_clk at 1.08 GHz (925.9 ps). The faster revision, `linen_cfe_fast`, runs core_clk at 1.125 GHz (888.9 ps) and is made by timing ECO rounds on the base's routed database, with the same RTL, pins, macros and clock tree. The outline is a fixed 285.66 x 191.16 um die, as the specification derives it under Floorplan. Commit 780026c mended two defects of the RTL that release 1.0 (commit d646ccf) was laid out from: an accepted doorbell held its guest out of the dispatch pick, so the peak rate could fall to 1,998 commands a kcycle while guests topped up their rings, and a core reset changed the register ring's held response word while the ring node could be loading it. The mended RTL is laid out again from synthesis (run mend-1). Sign-off run F3 failed that layout's faster revision on the static IR drop, and commit 5945d54 changed the power grid to remove the cause (run grid-3): the core straps now reach 1 um from each macro's top and bottom edges. Both revisions were then routed again with that grid (run grid-4). On that build the base was signed off by sign-off run **S8** (SIGNOFF PASS, flow of commit 734fb99), and the faster revision's sign-off run **F4** (flow of commit d7c92c6) passed every measured item, its IR drop included (VSS 1.81%), and ended SIGNOFF FAIL only on the pending row of F3's IR miss, under which nothing failed; that row is removed. That build is gone. Run rebuild-1 builds both revisions again from a clean checkout of commit 6a60f36: the base came back to its final views with the netlist, placed DEF and layout pictures byte for byte and every slack, hold, cell and violation count that run grid-4 recorded (its count of ECO swaps aside, runs/rebuild-1.rst), but no sign-off run has been made on the rebuild and the faster revision's rounds have not run on it. So S8 signs off the base's layout of run grid-4, which the rebuild reproduces in every figure compared, not the rebuilt database itself, and **`linen_cfe_fast` is not signed off**. Release 1.0 at d646ccf is the last release and holds the unmended RTL, with both defects; no release of the mended RTL is made yet.
 
-A third level, `linen_cfe_g64`, is the same RTL with all 64 guests, behind a top of its own, in its own 295.38 x 197.64 um outline at the base clock. It is built from a patched copy of the sources (`make g64-src`), so no file of the 48-guest levels changes for it. Its passes so far were all made from the unmended RTL: the third (run g64-3, sign-off run G2 at 7e19ed3) gives the table's column; a fourth made every route of its global route stage resistance aware (run g64-4, commit 8fe6dc5), and in run release-2 that pass reached its final views with setup at SS +4.3 ps in the flow's view, and its sign-off run G3 ended SIGNOFF FAIL only on pending rows with nothing left under them; that run's figures were not committed and its build is gone (runs/release-2.rst). It is not signed off. On the mended RTL its back end has reached its global route stage with the new grid, and not the detailed route, and it has no sign-off of the mended RTL, so the table's column and the derivative's bullets below are of the unmended RTL. CI holds the 48-guest netlist and placed DEF to the checksums of commit 5945d54's build (signoff/linen_cfe.release.sha256).
+A third level, `linen_cfe_g64`, is the same RTL with all 64 guests, behind a top of its own, in its own 295.38 x 197.64 um outline at the base clock. It is built from a patched copy of the sources (`make g64-src`), so no file of the 48-guest levels changes for it. Its passes so far were all made from the unmended RTL: the third (run g64-3, sign-off run G2 at 7e19ed3) gives the table's column; a fourth made every route of its global route stage resistance aware (run g64-4, commit 8fe6dc5), and in run release-2 that pass reached its final views with setup at SS +4.3 ps in the flow's view, and its sign-off run G3 ended SIGNOFF FAIL only on pending rows with nothing left under them; that run's figures were not committed and its build is gone (runs/release-2.rst). It is not signed off. On the mended RTL with the new grid, `make signoff` at commit 4711636 stops in its third part, in the derivative's ECO stage, at the placement check after the legalization of the ECO's changes (DPL-0033), as reported from two machines; the cause is not known, since run g64-5 rebuilt the derivative only to its detailed route, which had not ended when the run did (runs/g64-5.rst). It has no sign-off of the mended RTL, so the table's column and the derivative's bullets below are of the unmended RTL. CI holds the 48-guest netlist and placed DEF to the checksums of commit 5945d54's build (signoff/linen_cfe.release.sha256).
 
 ![linen_cfe (mended RTL), the final database of run grid-4 that sign-off S8 signs off: guest state orange, retire blue, lookup red, command buffers green, fetch light blue, register ring olive, trap violet, dispatch yellow; macros white, keep-out dark red](doc/layout_routed.png)
 
@@ -61,7 +61,7 @@ Closed: the specification and interface (doc/), the design review table, both Mu
 
 Open:
 - **`linen_cfe_fast` is not signed off.** Its sign-off run F4 on the new grid passed every measured item (IR drop VDD 1.90%, VSS 1.81%, against F3's 2.0041% on VSS) and failed only on the pending row that F3's miss had left, which the command asks to remove once nothing fails under it. The row is removed, and the build that F4 judged is gone. Run rebuild-1 built the base again from a clean checkout to its final views (5 h 15 min at 8 threads, with run grid-4's slack, hold, cell and violation counts); the faster revision's four rounds (about 3 h, two ECO routes of about an hour each among them) were started on it and have not ended. Neither revision's sign-off has run on the rebuild: the base's takes about 75 minutes and the faster revision's about 95. The cause of F3's miss was the grid: the first row above the command buffers had its VSS rail 7 nm beyond the 2 um macro halo, too close for a strap's cut; commit 5945d54 keeps a 1 um halo above and below each macro (runs/grid-3.rst), and the worst VSS point moved to `clkbuf_sram_2` (S8: 1.75%, F4: 1.81%).
-- The derivative is laid out from the mended RTL only up to its global route stage, with the new grid (run grid-3, whose build is gone; run rebuild-1 laid it out again only to placement); its detailed route, which takes the machine alone for about 90 minutes, its ECO stages and its sign-off run have not run, so `linen_cfe_g64` has no sign-off of the mended RTL and `make signoff`'s third part was not run. No release of the mended RTL is made. The peak and one-bank rates, the 6 and 8 cycles from buffer read to pins, the 9 cycles from doorbell to read on an idle block and the status read are unchanged in `make sim` on the mended RTL, at 48 and 64 guests.
+- The derivative is laid out from the mended RTL, with the new grid, through its global route stage (run g64-5, from an empty build folder at commit 4711636: the stage took 2 h 21 min at 8 threads and ended at setup SS -13.7 ps, hold FF +2.1 ps and a register spread of 67.6 ps on its estimate, with 89 clock delay cells and no gcell over capacity). Its detailed route at the pinned 6 threads had 35,805 violations after the first pass (about 89 minutes, 45 GB) and 19,569 at 60% of the second when the run ended, so the detailed route, the ECO stages and the sign-off run have not run on the mended RTL here, and `linen_cfe_g64` has no sign-off of it. `make signoff`'s third part fails: on a clean checkout of 4711636 the derivative's ECO stage stops at its placement check (DPL-0033), and that failure is not reproduced here. Copies of the stage's placement steps on run g64-5's global route database pass the check with the routes' estimate in place of the extraction and without the swap list, 416 leaf buffers forced in included, so what is left is the repair on the extraction or the routed database itself. The ECO stages now keep the failing check's report (reports/<stage>_placement.json) and database (<stage>_placement_failed.odb) when it fails, so the next run shows the failing cells. No release of the mended RTL is made. The peak and one-bank rates, the 6 and 8 cycles from buffer read to pins, the 9 cycles from doorbell to read on an idle block and the status read are unchanged in `make sim` on the mended RTL, at 48 and 64 guests.
 - The bench's twelve runs now take about 48 s together in `make sim` at 48 guests (43 s before the two checks) and 60 s at 64 guests (`make sim SIM_DESIGN=design_g64.json`, 12 of 12 passed, run mend-1), over the 40 s that the sign-off command asks for; sign-off's note says so. The peak run's check rests on a phase step that makes the doorbell bursts meet the pick at every phase, and only two of its 40 windows lost a cycle before the mend. The held-response check runs only in the `make sim` build, since sign-off's bench cannot look inside the design, so sign-off's reset_core run checks the answers at the ports alone, which were legal before the mend too.
 - Release 1.0's third fast round, one flop swap named for a path of the old layout, is not run by the make of this tree; it is kept as eco/release-1.0/fast_3_swap.tcl and runs at commit d646ccf. Round 4 of this tree chooses its flop swaps on its input database (eco/fast_flop_swap.tcl).
 - `linen_cfe_g64` is not signed off. Its third pass (run g64-3, sign-off run G2) misses setup at SS by 110.4 ps on 286 endpoints and at TT by 11.7 ps on 5, and its grid and IR groups fail on 247 clock delay cells whose supply pins are on no net. Hold at every corner, slew, capacitance, the port register bound, DRC, LVS, the rtl group and the function groups pass. The first pass (G1) had missed setup by 92.2 ps, hold at FF by 21.2 ps, slew on 185 pins and the port register bound by 33 ps. Release 1.1 is not made.
