@@ -70,14 +70,16 @@ input and change                           result
                                            buffer; check passes
 9_groute.odb, port register bound lowered  416 leaf buffers placed by ``insert_buffer``;
 to 12 ps so that leaf buffers go in        check passes
+9_groute.odb, slew and capacitance margin  2,821 slew buffers on 1,314 nets, 190 cells
+40%, hold margin 12 ps                     resized, 34 hold buffers; check passes
 =========================================  ==================================================
 
 The kit's 212 pairs of LVT and SLVT masters that the database holds have
 the same width, height, site and symmetry (read with odb), so a threshold
-swap of the list cannot change a footprint. What these probes leave is the
-repair on the extraction, which on run g64-3's database added 42 slew
-buffers on 20 nets where the estimate here finds 2 nets, and the state of
-the routed database itself. The failure is not reproduced, and its cause
+swap of the list cannot change a footprint. So neither the number of
+repair buffers nor resized cells breaks the check on this database. What
+these probes leave is what only the routed database has: the detailed
+route's state and the repairs chosen on its extraction. The failure is not reproduced, and its cause
 is not known.
 
 Change
