@@ -32,8 +32,8 @@ clock tree              07:34
 repair                  07:44
 global route stage      10:05            2 h 21 min; figures below
 detailed route          not ended        35,805 violations after the first pass (about
-                                         89 minutes, 45 GB); second pass at 60% with
-                                         19,569 at 12:19, memory 45.2 GB, no swap used
+                                         89 minutes, 45 GB), 6,798 after the second
+                                         (about 75 minutes); third pass running at 12:54
 ======================  ===============  ==============================================
 
 The global route stage's step figures (its log, on the estimate of the

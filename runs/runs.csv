@@ -60,4 +60,4 @@ grid-4 fast 2,d7c92c6,linen_cfe_fast round 2: two sizing passes (127 cells sized
 grid-4 fast 4,d7c92c6,linen_cfe_fast rounds 3 (34 swaps) and 4 (2 flop swaps) and final views (flow's view; hold at FF),6.5,0,5.1,0,0 (router),not recorded
 grid-4 F4,d7c92c6,linen_cfe_fast sign-off F4 (WNS and hold from sign-off at SS and FF): SIGNOFF FAIL only on the stale pending row of the IR drop (VSS 1.81%),11.4,0.0,5.0,0,0 (router),not recorded
 rebuild-1 base,6a60f36,final views of linen_cfe rebuilt from a clean checkout in 5 h 15 min at 8 threads: netlist and placed DEF as recorded and every slack and count of run grid-4 (flow view; hold at FF); no sign-off run,9.4,0,5.1,0,0 (router),not recorded
-g64-5,4711636,linen_cfe_g64 (mended RTL) global route stage from an empty build folder (last estimate; hold at FF); detailed route not ended (19569 violations at 60% of its second pass),-13.7,-34.4,2.1,0,not run,not recorded
+g64-5,4711636,linen_cfe_g64 (mended RTL) global route stage from an empty build folder (last estimate; hold at FF); detailed route not ended (6798 violations after its second pass),-13.7,-34.4,2.1,0,not run,not recorded

@@ -61,7 +61,7 @@ Closed: the specification and interface (doc/), the design review table, both Mu
 
 Open:
 - **`linen_cfe_fast` is not signed off.** Its sign-off run F4 on the new grid passed every measured item (IR drop VDD 1.90%, VSS 1.81%, against F3's 2.0041% on VSS) and failed only on the pending row that F3's miss had left, which the command asks to remove once nothing fails under it. The row is removed, and the build that F4 judged is gone. Run rebuild-1 built the base again from a clean checkout to its final views (5 h 15 min at 8 threads, with run grid-4's slack, hold, cell and violation counts); the faster revision's four rounds (about 3 h, two ECO routes of about an hour each among them) were started on it and have not ended. Neither revision's sign-off has run on the rebuild: the base's takes about 75 minutes and the faster revision's about 95. The cause of F3's miss was the grid: the first row above the command buffers had its VSS rail 7 nm beyond the 2 um macro halo, too close for a strap's cut; commit 5945d54 keeps a 1 um halo above and below each macro (runs/grid-3.rst), and the worst VSS point moved to `clkbuf_sram_2` (S8: 1.75%, F4: 1.81%).
-- The derivative is laid out from the mended RTL, with the new grid, through its global route stage (run g64-5, from an empty build folder at commit 4711636: the stage took 2 h 21 min at 8 threads and ended at setup SS -13.7 ps, hold FF +2.1 ps and a register spread of 67.6 ps on its estimate, with 89 clock delay cells and no gcell over capacity). Its detailed route at the pinned 6 threads had 35,805 violations after the first pass (about 89 minutes, 45 GB) and 19,569 at 60% of the second when the run ended, so the detailed route, the ECO stages and the sign-off run have not run on the mended RTL here, and `linen_cfe_g64` has no sign-off of it. `make signoff`'s third part fails: on a clean checkout of 4711636 the derivative's ECO stage stops at its placement check (DPL-0033), and that failure is not reproduced here. Copies of the stage's placement steps on run g64-5's global route database pass the check with the routes' estimate in place of the extraction and without the swap list, also with 416 leaf buffers or 2,821 slew buffers forced in, so what is left is what only the routed database has. The ECO stages now keep the failing check's report (reports/<stage>_placement.json) and database (<stage>_placement_failed.odb) when it fails, so the next run shows the failing cells. No release of the mended RTL is made. The peak and one-bank rates, the 6 and 8 cycles from buffer read to pins, the 9 cycles from doorbell to read on an idle block and the status read are unchanged in `make sim` on the mended RTL, at 48 and 64 guests.
+- The derivative is laid out from the mended RTL, with the new grid, through its global route stage (run g64-5, from an empty build folder at commit 4711636: the stage took 2 h 21 min at 8 threads and ended at setup SS -13.7 ps, hold FF +2.1 ps and a register spread of 67.6 ps on its estimate, with 89 clock delay cells and no gcell over capacity). Its detailed route at the pinned 6 threads had 35,805 violations after the first pass (about 89 minutes, 45 GB) and 6,798 after the second (about 75 minutes), and was in its third when the run ended, so the detailed route, the ECO stages and the sign-off run have not run on the mended RTL here, and `linen_cfe_g64` has no sign-off of it. `make signoff`'s third part fails: on a clean checkout of 4711636 the derivative's ECO stage stops at its placement check (DPL-0033), and that failure is not reproduced here. Copies of the stage's placement steps on run g64-5's global route database pass the check with the routes' estimate in place of the extraction and without the swap list, also with 416 leaf buffers or 2,821 slew buffers forced in, so what is left is what only the routed database has. The ECO stages now keep the failing check's report (reports/<stage>_placement.json) and database (<stage>_placement_failed.odb) when it fails, so the next run shows the failing cells. No release of the mended RTL is made. The peak and one-bank rates, the 6 and 8 cycles from buffer read to pins, the 9 cycles from doorbell to read on an idle block and the status read are unchanged in `make sim` on the mended RTL, at 48 and 64 guests.
 - The bench's twelve runs now take about 48 s together in `make sim` at 48 guests (43 s before the two checks) and 60 s at 64 guests (`make sim SIM_DESIGN=design_g64.json`, 12 of 12 passed, run mend-1), over the 40 s that the sign-off command asks for; sign-off's note says so. The peak run's check rests on a phase step that makes the doorbell bursts meet the pick at every phase, and only two of its 40 windows lost a cycle before the mend. The held-response check runs only in the `make sim` build, since sign-off's bench cannot look inside the design, so sign-off's reset_core run checks the answers at the ports alone, which were legal before the mend too.
 - Release 1.0's third fast round, one flop swap named for a path of the old layout, is not run by the make of this tree; it is kept as eco/release-1.0/fast_3_swap.tcl and runs at commit d646ccf. Round 4 of this tree chooses its flop swaps on its input database (eco/fast_flop_swap.tcl).
 - `linen_cfe_g64` is not signed off. Its third pass (run g64-3, sign-off run G2) misses setup at SS by 110.4 ps on 286 endpoints and at TT by 11.7 ps on 5, and its grid and IR groups fail on 247 clock delay cells whose supply pins are on no net. Hold at every corner, slew, capacitance, the port register bound, DRC, LVS, the rtl group and the function groups pass. The first pass (G1) had missed setup by 92.2 ps, hold at FF by 21.2 ps, slew on 185 pins and the port register bound by 33 ps. Release 1.1 is not made.
