@@ -18,16 +18,8 @@ set_dont_use $backend_dont_use
 eco_layers
 
 # THRESHOLD SWAPS
-# The list that flow/eco_swap.tcl chose on this database's extraction. Each
-# swap must find its cell with the master that the list names, or the list
-# belongs to another database.
-proc eco_swap {name before after} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $before} {
-    error "eco: $name is not a $before"
-  }
-  $inst swapMaster [[ord::get_db] findMaster $after]
-}
+# The list that flow/eco_swap.tcl chose on this database's extraction,
+# applied by eco_swap (flow/eco_common.tcl).
 source $backend_dir/11_swap.tcl
 
 set open_nets [open_net_count]

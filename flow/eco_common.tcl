@@ -58,6 +58,24 @@ proc snapshot_nets {} {
   return $keys
 }
 
+# THRESHOLD SWAP LIST
+# One line of a swap list. Each swap must find its cell with the master that
+# the list names, or the list belongs to another database. The cells of the
+# list count as kept and are locked in place around the legalization, so a
+# master of another size is refused (tests/eco_swap_fit.tcl).
+proc eco_swap {name before after} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $before} {
+    error "eco: $name is not a $before"
+  }
+  set master [[ord::get_db] findMaster $after]
+  if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]
+      || [$master getHeight] != [[$inst getMaster] getHeight]} {
+    error "eco: $after does not fit the place of $before ($name)"
+  }
+  $inst swapMaster $master
+}
+
 # LEGALIZATION
 # Cells in the given list stay where they are around a legalization.
 proc lock_insts {insts} {

@@ -64,7 +64,7 @@ $(eval $(call backend_stage,10_route,$(BACKEND_DIR)/9_groute.odb,flow/route.tcl,
 # The threshold swaps are chosen on the routed database's extraction and
 # written as a list, which the ECO stage applies to the same database.
 $(BACKEND_DIR)/stamps/11_swap: $(BACKEND_DIR)/10_route.odb FORCE
-	@$(BACKEND_STAMP) $@ $(BACKEND_DIR)/10_route.odb $(foreach f,flow/eco_swap.tcl $(BACKEND_COMMON),$(BACKEND_ROOT)/$(f)) --
+	@$(BACKEND_STAMP) $@ $(BACKEND_DIR)/10_route.odb $(foreach f,flow/eco_swap.tcl flow/swap_choice.tcl $(BACKEND_COMMON),$(BACKEND_ROOT)/$(f)) --
 
 $(BACKEND_DIR)/11_swap.tcl: $(BACKEND_DIR)/stamps/11_swap
 	mkdir -p $(BACKEND_DIR)/logs $(BACKEND_DIR)/reports

@@ -1,6 +1,6 @@
 # CI: the checks that every landing must pass, with a one-line tally at the end.
 
-.PHONY: ci ci-signoff ci-signoff-g64 ci-model ci-budget ci-release
+.PHONY: ci ci-signoff ci-signoff-g64 ci-model ci-budget ci-eco-swap ci-release
 
 CI_DIR := build/ci
 CI_JOBS ?= 6
@@ -29,6 +29,11 @@ ci-model:
 ci-budget:
 	python3 scripts/check_eco_budget.py --self-test
 
+# The ECO stage's threshold swap list on a small case (tests/eco_swap_fit.tcl).
+ci-eco-swap:
+	mkdir -p build/ci/eco_swap
+	ECO_TEST_DIR=build/ci/eco_swap $(OPENROAD) -no_init -exit tests/eco_swap_fit.tcl
+
 # Sign-off's function checks and the flows of both levels run side by
 # side. The 48-guest flow's views are then held to their recorded checksums.
 ci:
@@ -41,8 +46,9 @@ ci:
 	 ( $(MAKE) --no-print-directory ci-g64-flow > $(CI_DIR)/flow_g64.log 2>&1; echo $$? > $(CI_DIR)/flow_g64.status ) & \
 	 ( $(MAKE) --no-print-directory ci-model > $(CI_DIR)/model.log 2>&1; echo $$? > $(CI_DIR)/model.status ; \
 	   $(MAKE) --no-print-directory ci-budget > $(CI_DIR)/budget.log 2>&1; echo $$? > $(CI_DIR)/budget.status ; \
+	   $(MAKE) --no-print-directory ci-eco-swap > $(CI_DIR)/eco_swap.log 2>&1; echo $$? > $(CI_DIR)/eco_swap.status ; \
 	   $(MAKE) --no-print-directory xcheck > $(CI_DIR)/xcheck.log 2>&1; echo $$? > $(CI_DIR)/xcheck.status ; \
 	   $(MAKE) --no-print-directory bench-latency > $(CI_DIR)/latency.log 2>&1; echo $$? > $(CI_DIR)/latency.status ; \
 	   $(MAKE) --no-print-directory lint > $(CI_DIR)/lint.log 2>&1; echo $$? > $(CI_DIR)/lint.status ) & \
 	 wait
-	@python3 scripts/ci_tally.py $(CI_DIR) signoff signoff_g64 flow release flow_g64 model budget xcheck latency lint
+	@python3 scripts/ci_tally.py $(CI_DIR) signoff signoff_g64 flow release flow_g64 model budget eco_swap xcheck latency lint

@@ -18,7 +18,7 @@ fast: $(FAST_DIR)/final.gds
 $(FAST_DIR)/stamps/fast_1_swap: $(FAST_BASE_ODB) $(FAST_BASE_SPEF) FORCE
 	@mkdir -p $(FAST_DIR)/stamps
 	@$(BACKEND_STAMP) $@ $(FAST_BASE_ODB) $(FAST_BASE_SPEF) \
-	  $(foreach f,eco/fast_swap.tcl eco/swap_choice.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS)
+	  $(foreach f,eco/fast_swap.tcl flow/swap_choice.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS)
 
 $(FAST_DIR)/fast_1_swap.tcl: $(FAST_DIR)/stamps/fast_1_swap
 	mkdir -p $(FAST_DIR)/logs $(FAST_DIR)/reports
@@ -122,7 +122,7 @@ $(FAST_DIR)/13_eco_route.spef: $(FAST_DIR)/13_eco_route.odb
 # copy of one session's pick. Round 1's swap choice on round 2's final wires.
 $(FAST_DIR)/stamps/fast_3_swap: $(FAST_DIR)/13_eco_route.odb $(FAST_DIR)/13_eco_route.spef FORCE
 	@$(BACKEND_STAMP) $@ $(FAST_DIR)/13_eco_route.odb $(FAST_DIR)/13_eco_route.spef \
-	  $(foreach f,eco/fast_swap.tcl eco/swap_choice.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS) margin=30
+	  $(foreach f,eco/fast_swap.tcl flow/swap_choice.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS) margin=30
 
 $(FAST_DIR)/fast_3_swap.tcl: $(FAST_DIR)/stamps/fast_3_swap
 	rm -f $@
@@ -155,7 +155,7 @@ $(FAST_DIR)/fast_3.odb: $(FAST_DIR)/stamps/fast_3
 # 10 ps; it stops with an error if hold falls.
 $(FAST_DIR)/stamps/fast_4_swap: $(FAST_DIR)/fast_3.odb $(FAST_DIR)/13_eco_route.spef FORCE
 	@$(BACKEND_STAMP) $@ $(FAST_DIR)/fast_3.odb $(FAST_DIR)/13_eco_route.spef \
-	  $(foreach f,eco/fast_flop_swap.tcl eco/swap_choice.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS) target=10
+	  $(foreach f,eco/fast_flop_swap.tcl flow/swap_choice.tcl $(FAST_COMMON),$(BACKEND_ROOT)/$(f)) -- period=$(FAST_PERIOD_PS) target=10
 
 $(FAST_DIR)/fast_4_swap.tcl: $(FAST_DIR)/stamps/fast_4_swap
 	rm -f $@
