@@ -61,3 +61,4 @@ grid-4 fast 4,d7c92c6,linen_cfe_fast rounds 3 (34 swaps) and 4 (2 flop swaps) an
 grid-4 F4,d7c92c6,linen_cfe_fast sign-off F4 (WNS and hold from sign-off at SS and FF): SIGNOFF FAIL only on the stale pending row of the IR drop (VSS 1.81%),11.4,0.0,5.0,0,0 (router),not recorded
 rebuild-1 base,6a60f36,final views of linen_cfe rebuilt from a clean checkout in 5 h 15 min at 8 threads: netlist and placed DEF as recorded and every slack and count of run grid-4 (flow view; hold at FF); no sign-off run,9.4,0,5.1,0,0 (router),not recorded
 g64-5,4711636,linen_cfe_g64 (mended RTL) global route stage from an empty build folder (last estimate; hold at FF); detailed route not ended (6798 violations after its second pass),-13.7,-34.4,2.1,0,not run,not recorded
+g64-6,65822a9,linen_cfe_g64 (mended RTL) ECO stage on a scratch two-pass detailed route (mixed extraction and estimate; hold at FF): placement check passes with the mend; build route not ended,-26.5,-61.9,5.2,0,not run,not recorded

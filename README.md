@@ -4,7 +4,7 @@ Linen-CFE is the guest command fetch and validation front end of a server IOMMU.
 
 The block is built flat in ASAP7 as `linen_cfe`, with 22 SRAM macros, in two revisions. The base revision runs core_clk at 1.08 GHz (925.9 ps). The faster revision, `linen_cfe_fast`, runs core_clk at 1.125 GHz (888.9 ps) and is made by timing ECO rounds on the base's routed database, with the same RTL, pins, macros and clock tree. The outline is a fixed 285.66 x 191.16 um die, as the specification derives it under Floorplan. Commit 780026c mended two defects of the RTL that release 1.0 (commit d646ccf) was laid out from: an accepted doorbell held its guest out of the dispatch pick, so the peak rate could fall to 1,998 commands a kcycle while guests topped up their rings, and a core reset changed the register ring's held response word while the ring node could be loading it. The mended RTL is laid out again from synthesis (run mend-1). Sign-off run F3 failed that layout's faster revision on the static IR drop, and commit 5945d54 changed the power grid to remove the cause (run grid-3): the core straps now reach 1 um from each macro's top and bottom edges. Both revisions were then routed again with that grid (run grid-4). On that build the base was signed off by sign-off run **S8** (SIGNOFF PASS, flow of commit 734fb99), and the faster revision's sign-off run **F4** (flow of commit d7c92c6) passed every measured item, its IR drop included (VSS 1.81%), and ended SIGNOFF FAIL only on the pending row of F3's IR miss, under which nothing failed; that row is removed. That build is gone. Run rebuild-1 builds both revisions again from a clean checkout of commit 6a60f36: the base came back to its final views with the netlist, placed DEF and layout pictures byte for byte and every slack, hold, cell and violation count that run grid-4 recorded (its count of ECO swaps aside, runs/rebuild-1.rst), but no sign-off run has been made on the rebuild and the faster revision's rounds have not run on it. So S8 signs off the base's layout of run grid-4, which the rebuild reproduces in every figure compared, not the rebuilt database itself, and **`linen_cfe_fast` is not signed off**. Release 1.0 at d646ccf is the last release and holds the unmended RTL, with both defects; no release of the mended RTL is made yet.
 
-A third level, `linen_cfe_g64`, is the same RTL with all 64 guests, behind a top of its own, in its own 295.38 x 197.64 um outline at the base clock. It is built from a patched copy of the sources (`make g64-src`), so no file of the 48-guest levels changes for it. Its passes so far were all made from the unmended RTL: the third (run g64-3, sign-off run G2 at 7e19ed3) gives the table's column; a fourth made every route of its global route stage resistance aware (run g64-4, commit 8fe6dc5), and in run release-2 that pass reached its final views with setup at SS +4.3 ps in the flow's view, and its sign-off run G3 ended SIGNOFF FAIL only on pending rows with nothing left under them; that run's figures were not committed and its build is gone (runs/release-2.rst). It is not signed off. On the mended RTL with the new grid, `make signoff` at commit 4711636 stops in its third part, in the derivative's ECO stage, at the placement check after the legalization of the ECO's changes (DPL-0033), as reported from two machines; the cause is not known, since run g64-5 rebuilt the derivative only to its detailed route, which had not ended when the run did (runs/g64-5.rst). It has no sign-off of the mended RTL, so the table's column and the derivative's bullets below are of the unmended RTL. CI holds the 48-guest netlist and placed DEF to the checksums of commit 5945d54's build (signoff/linen_cfe.release.sha256).
+A third level, `linen_cfe_g64`, is the same RTL with all 64 guests, behind a top of its own, in its own 295.38 x 197.64 um outline at the base clock. It is built from a patched copy of the sources (`make g64-src`), so no file of the 48-guest levels changes for it. Its passes so far were all made from the unmended RTL: the third (run g64-3, sign-off run G2 at 7e19ed3) gives the table's column; a fourth made every route of its global route stage resistance aware (run g64-4, commit 8fe6dc5), and in run release-2 that pass reached its final views with setup at SS +4.3 ps in the flow's view, and its sign-off run G3 ended SIGNOFF FAIL only on pending rows with nothing left under them; that run's figures were not committed and its build is gone (runs/release-2.rst). It is not signed off. On the mended RTL with the new grid, `make signoff` at commit 4711636 stopped in its third part, in the derivative's ECO stage, at the placement check after the legalization of the ECO's changes (DPL-0033), as reported from two machines. Run g64-6 (runs/g64-6.rst) reached that stage on a scratch copy of the derivative's database after two detailed-route passes and found the cause: the resizer's threshold swap sequence also sized 17 of its 167 chosen cells up, and the stage applied that list as if every change kept its footprint, so six widened cells were locked in place over their neighbours. The swap step now undoes each change of footprint, as the faster revision's rounds already did, and the list's application refuses one (tests/eco_swap_fit.tcl, in `make ci`). On the same scratch database with the mend, the swap step undid the 17 changes and listed 156 threshold swaps, and the ECO stage passed its placement check and wrote its database (12 new cells, 62 changed, setup at SS -26.5 ps and hold +13.6 / +5.2 ps at SS / FF on its mixed extraction and estimate). No `make signoff` has run with the mend, so the derivative has no finished layout of the mended RTL. It has no sign-off of the mended RTL, so the table's column and the derivative's bullets below are of the unmended RTL. CI holds the 48-guest netlist and placed DEF to the checksums of commit 5945d54's build (signoff/linen_cfe.release.sha256).
 
 ![linen_cfe (mended RTL), the final database of run grid-4 that sign-off S8 signs off: guest state orange, retire blue, lookup red, command buffers green, fetch light blue, register ring olive, trap violet, dispatch yellow; macros white, keep-out dark red](doc/layout_routed.png)
 
@@ -61,7 +61,7 @@ Closed: the specification and interface (doc/), the design review table, both Mu
 
 Open:
 - **`linen_cfe_fast` is not signed off.** Its sign-off run F4 on the new grid passed every measured item (IR drop VDD 1.90%, VSS 1.81%, against F3's 2.0041% on VSS) and failed only on the pending row that F3's miss had left, which the command asks to remove once nothing fails under it. The row is removed, and the build that F4 judged is gone. Run rebuild-1 built the base again from a clean checkout to its final views (5 h 15 min at 8 threads, with run grid-4's slack, hold, cell and violation counts); the faster revision's four rounds (about 3 h, two ECO routes of about an hour each among them) were started on it and have not ended. Neither revision's sign-off has run on the rebuild: the base's takes about 75 minutes and the faster revision's about 95. The cause of F3's miss was the grid: the first row above the command buffers had its VSS rail 7 nm beyond the 2 um macro halo, too close for a strap's cut; commit 5945d54 keeps a 1 um halo above and below each macro (runs/grid-3.rst), and the worst VSS point moved to `clkbuf_sram_2` (S8: 1.75%, F4: 1.81%).
-- The derivative is laid out from the mended RTL, with the new grid, through its global route stage (run g64-5, from an empty build folder at commit 4711636: the stage took 2 h 21 min at 8 threads and ended at setup SS -13.7 ps, hold FF +2.1 ps and a register spread of 67.6 ps on its estimate, with 89 clock delay cells and no gcell over capacity). Its detailed route at the pinned 6 threads had 35,805 violations after the first pass (about 89 minutes, 45 GB) and 6,798 after the second (about 75 minutes), and was in its third when the run ended, so the detailed route, the ECO stages and the sign-off run have not run on the mended RTL here, and `linen_cfe_g64` has no sign-off of it. `make signoff`'s third part fails: on a clean checkout of 4711636 the derivative's ECO stage stops at its placement check (DPL-0033), and that failure is not reproduced here. Copies of the stage's placement steps on run g64-5's global route database pass the check with the routes' estimate in place of the extraction and without the swap list, also with 416 leaf buffers or 2,821 slew buffers forced in, so what is left is what only the routed database has. The ECO stages now keep the failing check's report (reports/<stage>_placement.json) and database (<stage>_placement_failed.odb) when it fails, so the next run shows the failing cells. No release of the mended RTL is made. The peak and one-bank rates, the 6 and 8 cycles from buffer read to pins, the 9 cycles from doorbell to read on an idle block and the status read are unchanged in `make sim` on the mended RTL, at 48 and 64 guests.
+- The derivative is laid out from the mended RTL, with the new grid, through its global route stage (runs g64-5 and g64-6, each from an empty build folder: the stage took 2 h 21 and 2 h 13 min at 8 threads and ended both times at setup SS -13.7 ps, hold FF +2.1 ps and a register spread of 67.6 ps on its estimate, with 89 clock delay cells and no gcell over capacity). Its detailed route had 35,805 violations after the first pass and 6,798 after the second at both 6 and 12 threads; a full route at the pinned 6 threads takes longer than was left in either run, so the build's detailed route, the ECO stages and the sign-off run have not run on the mended RTL, and `linen_cfe_g64` has no sign-off of it. `make signoff`'s third part failed at 4711636 in the derivative's ECO stage (DPL-0033): run g64-6 reproduced the failure on a scratch copy of the two-pass route (six cells, each beside a cell that the swap list had sized up) and commit 65822a9 mends it in the swap step and the list's application. With the mend the stage passed its check on that database (156 threshold swaps, 12 new cells); the ECO route, fix round, final views and sign-off have not run after it. A clean `make signoff` with the mend has not run: the base alone took 5 h 15 min to its final views in run rebuild-1, and the derivative's stages to its global route 2 h 44 min in run g64-6, with both detailed routes and the ECO routes taking the machine's memory one at a time, so the whole target does not fit in the hours that a run here has. No release of the mended RTL is made. The peak and one-bank rates, the 6 and 8 cycles from buffer read to pins, the 9 cycles from doorbell to read on an idle block and the status read are unchanged in `make sim` on the mended RTL, at 48 and 64 guests.
 - The bench's twelve runs now take about 48 s together in `make sim` at 48 guests (43 s before the two checks) and 60 s at 64 guests (`make sim SIM_DESIGN=design_g64.json`, 12 of 12 passed, run mend-1), over the 40 s that the sign-off command asks for; sign-off's note says so. The peak run's check rests on a phase step that makes the doorbell bursts meet the pick at every phase, and only two of its 40 windows lost a cycle before the mend. The held-response check runs only in the `make sim` build, since sign-off's bench cannot look inside the design, so sign-off's reset_core run checks the answers at the ports alone, which were legal before the mend too.
 - Release 1.0's third fast round, one flop swap named for a path of the old layout, is not run by the make of this tree; it is kept as eco/release-1.0/fast_3_swap.tcl and runs at commit d646ccf. Round 4 of this tree chooses its flop swaps on its input database (eco/fast_flop_swap.tcl).
 - `linen_cfe_g64` is not signed off. Its third pass (run g64-3, sign-off run G2) misses setup at SS by 110.4 ps on 286 endpoints and at TT by 11.7 ps on 5, and its grid and IR groups fail on 247 clock delay cells whose supply pins are on no net. Hold at every corner, slew, capacitance, the port register bound, DRC, LVS, the rtl group and the function groups pass. The first pass (G1) had missed setup by 92.2 ps, hold at FF by 21.2 ps, slew on 185 pins and the port register bound by 33 ps. Release 1.1 is not made.
@@ -79,7 +79,7 @@ Open:
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls after checking its tools. It runs sign-off's function checks of `linen_cfe` (lock, design, bench, mutants, coverage) and of `linen_cfe_g64` (lock, design, bench; its mutants and coverage run in `make g64-function`), the flows of both levels through placement side by side with their floorplan and scan checks and `signoff run --early`, the comparison of the 48-guest netlist and placed DEF with their recorded checksums (signoff/linen_cfe.release.sha256, written by `scripts/release_sums.py --write` from the build of commit 5945d54, whose grid changed the placed DEF), the reference model's tests, the ECO budget script's self-test, the four-state run, the buffer-to-pin latency check and lint, and ends with a pass and fail tally. On a clean clone with an empty HOME it took 13 minutes at d63f2ff (6 passed, 0 failed), 17 minutes at d50cbd7 (7 passed, 0 failed) while a sign-off run shared the machine, 13 minutes at 023ac5a (7 passed, 0 failed), 15 minutes at 709353e, the release's records on top of d646ccf (7 passed, 0 failed), 21 minutes at 9b44a00 with both levels' steps (10 passed, 0 failed) while sign-off run G1 shared the machine, 19 minutes at b45818e (10 passed, 0 failed) while a sign-off check of the derivative shared it, 13 minutes at 7e19ed3 (10 passed, 0 failed) while sign-off run G2 shared the machine, 12 minutes at 563934d (10 passed, 0 failed), 30 minutes at 761c22b (10 passed, 0 failed) while sign-off run F3 shared the machine, and 29 minutes at 88a2398 (10 passed, 0 failed) while the base's detailed route shared it.
+The test command is `make ci`, which `.ci/run` calls after checking its tools. It runs sign-off's function checks of `linen_cfe` (lock, design, bench, mutants, coverage) and of `linen_cfe_g64` (lock, design, bench; its mutants and coverage run in `make g64-function`), the flows of both levels through placement side by side with their floorplan and scan checks and `signoff run --early`, the comparison of the 48-guest netlist and placed DEF with their recorded checksums (signoff/linen_cfe.release.sha256, written by `scripts/release_sums.py --write` from the build of commit 5945d54, whose grid changed the placed DEF), the reference model's tests, the ECO budget script's self-test, the ECO stage's swap list test on a four-cell case (tests/eco_swap_fit.tcl), the four-state run, the buffer-to-pin latency check and lint, and ends with a pass and fail tally. On a clean clone with an empty HOME it took 13 minutes at d63f2ff (6 passed, 0 failed), 17 minutes at d50cbd7 (7 passed, 0 failed) while a sign-off run shared the machine, 13 minutes at 023ac5a (7 passed, 0 failed), 15 minutes at 709353e, the release's records on top of d646ccf (7 passed, 0 failed), 21 minutes at 9b44a00 with both levels' steps (10 passed, 0 failed) while sign-off run G1 shared the machine, 19 minutes at b45818e (10 passed, 0 failed) while a sign-off check of the derivative shared it, 13 minutes at 7e19ed3 (10 passed, 0 failed) while sign-off run G2 shared the machine, 12 minutes at 563934d (10 passed, 0 failed), 30 minutes at 761c22b (10 passed, 0 failed) while sign-off run F3 shared the machine, and 29 minutes at 88a2398 (10 passed, 0 failed) while the base's detailed route shared it.
 
 | target | what it does |
 |---|---|
